@@ -383,13 +383,16 @@ lanes are reset with the cluster: before ``rst_n`` is released they must drop
 every outstanding load return and writeback, and the L1 must reload its 8
 return credits.
 
-From the first cycle in which ``rst_n`` is low until the cluster is ready,
-``op_ready``, every ``wb<p>_ready``, every ``opnd<p>_valid``,
-``mem_req_valid``, ``mem_ret_credit``, ``s_axi_awready``, ``s_axi_wready``,
-``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and no
-port accepts a transfer. The cluster is ready at most 12 ``clk`` cycles after
-``rst_n`` rises, and a transfer presented from the first cycle after the
-release is held until then and accepted normally.
+The reset reaches the logic through a synchronizer and a register
+pipeline. From the eighth ``clk`` cycle after ``rst_n`` falls until the
+cluster is ready, ``op_ready``, every ``wb<p>_ready``, every
+``opnd<p>_valid``, ``mem_req_valid``, ``mem_ret_credit``, ``s_axi_awready``,
+``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``
+are low, and no port accepts a transfer. What the ports do in the first seven
+cycles is undefined, since the cluster's environment is being reset too. The
+cluster is ready at most 12 ``clk`` cycles after ``rst_n`` rises, and a
+transfer presented from the first cycle after the release is held until then
+and accepted normally.
 
 After ``rst_n`` every warp is parked and of the compute kind, every buffer
 and token queue is empty, no write is pending, the spine hands out the token

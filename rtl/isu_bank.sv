@@ -1,0 +1,164 @@
+// Register bank with write queue
+
+module isu_bank #(
+  parameter int unsigned ROW_BITS = 512
+) (
+  input logic clk,
+  input logic rst,
+  input logic test_enable,
+
+  // read port, bank row {warp, reg[4:2], row}
+  input logic read_en,
+  input logic [6:0] read_addr,
+  output logic [ROW_BITS-1:0] read_data,
+
+  // write queue
+  output logic room,
+  input logic waiting,
+  input logic enqueue,
+  input logic [ROW_BITS-1:0] enqueue_data,
+  input logic [2:0] enqueue_warp,
+  input logic [4:0] enqueue_reg,
+  input logic enqueue_row,
+  output logic write_urgent,
+  output logic write_pair,
+  output logic drain,
+  output logic [2:0] drain_warp,
+  output logic [4:0] drain_reg,
+  output logic drain_row,
+  output logic pending,
+
+  // memory BIST, macro index 2 * pair + half
+  input logic bist_active,
+  input logic [1:0] bist_cmd,
+  input logic [5:0] bist_addr,
+  input logic bist_data,
+  output logic [3:0] bist_fail
+);
+
+  localparam int unsigned HALVES = ROW_BITS / 256;
+  localparam logic [2:0] AGE_LIMIT = 3'd7;
+
+  logic [1:0] held;
+  logic [1:0] write_ptr;
+  logic [1:0] read_ptr;
+  logic [1:0][2:0] age;
+  logic [1:0][ROW_BITS-1:0] entry_data;
+  logic [1:0][8:0] entry_tag;
+  logic [ROW_BITS-1:0] head_data;
+  logic [2:0] head_age;
+  logic [6:0] write_addr;
+  logic pair_q;
+  logic [1:0][HALVES-1:0][255:0] macro_data;
+
+  // pick the oldest queued write
+  assign head_data = read_ptr[0] ? entry_data[0] : entry_data[1];
+  assign {drain_warp, drain_reg, drain_row} = read_ptr[0] ? entry_tag[0] : entry_tag[1];
+  assign head_age = read_ptr[0] ? age[0] : age[1];
+  assign write_addr = {drain_warp, drain_reg[4:2], drain_row};
+
+  // A full queue with another row waiting for it, or an entry in its eighth
+  // cycle, takes its macro pair from reads. The scheduler sees write_urgent and
+  // holds back a read of that pair. A read of the other pair leaves the drain
+  // free, since the pairs are separate macros.
+  assign write_urgent = (held == 2'b11 && waiting) || (held != 2'b00 && head_age == AGE_LIMIT);
+  assign write_pair = write_addr[6];
+  assign drain = (held != 2'b00) && !(read_en && read_addr[6] == write_addr[6]);
+  assign room = held != 2'b11;
+  assign pending = held != 2'b00;
+
+  // advance the queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= 2'b00;
+      write_ptr <= 2'b01;
+      read_ptr <= 2'b01;
+    end else begin
+      held <= (held & ~(drain ? read_ptr : 2'b00)) | (enqueue ? write_ptr : 2'b00);
+      if (enqueue) begin
+        write_ptr <= {write_ptr[0], write_ptr[1]};
+      end
+      if (drain) begin
+        read_ptr <= {read_ptr[0], read_ptr[1]};
+      end
+    end
+  end
+
+  // age the queued writes
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic entry_clk;
+
+    logic [2:0] waited;
+
+    always_ff @(posedge clk) begin
+      if (rst || (enqueue && write_ptr[i])) begin
+        waited <= 3'd0;
+      end else if (held[i] && waited != AGE_LIMIT) begin
+        waited <= waited + 3'd1;
+      end
+    end
+
+    assign age[i] = waited;
+
+    isu_clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(rst | (enqueue & write_ptr[i])),
+      .test_enable(test_enable),
+      .gated_clk(entry_clk)
+    );
+
+    logic [ROW_BITS-1:0] data;
+    logic [8:0] tag;
+
+    always_ff @(posedge entry_clk) begin
+      data <= enqueue_data;
+      tag <= {enqueue_warp, enqueue_reg, enqueue_row};
+    end
+
+    assign entry_data[i] = data;
+    assign entry_tag[i] = tag;
+  end
+
+  // remember which pair the last read used
+  always_ff @(posedge clk) begin
+    if (read_en) begin
+      pair_q <= read_addr[6];
+    end
+  end
+
+  // place the macros, two deep and HALVES wide
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    logic pair_read;
+    logic pair_write;
+    logic [5:0] pair_addr;
+
+    assign pair_read = read_en && read_addr[6] == p[0];
+    assign pair_write = drain && write_addr[6] == p[0];
+    assign pair_addr = pair_read ? read_addr[5:0] : write_addr[5:0];
+
+    for (genvar h = 0; h < HALVES; h++) begin : g_half
+      isu_sram_64x256 u_sram (
+        .clk(clk),
+        .rst(rst),
+        .ce(pair_read | pair_write),
+        .we(pair_write),
+        .addr(pair_addr),
+        .wdata(head_data[256*h +: 256]),
+        .rdata(macro_data[p][h]),
+        .bist_active(bist_active),
+        .bist_cmd(bist_cmd),
+        .bist_addr(bist_addr),
+        .bist_data(bist_data),
+        .bist_fail(bist_fail[2*p+h])
+      );
+    end
+
+    if (HALVES == 1) begin : g_narrow
+      assign bist_fail[2*p+1] = 1'b0;
+    end
+  end
+
+  // select the pair that was read
+  assign read_data = pair_q ? macro_data[1] : macro_data[0];
+
+endmodule
