@@ -208,10 +208,10 @@ memory-request     row slices and      a round-robin 2:1 merge in each slice,
 arbiter            south end           two-entry relay stations on the
                                        southward runs, and a round-robin 3:1
                                        stage at the south end
-load-return        south end and row   capture register and 8-entry return
-router             slices              buffer at the south end, two stages
-                                       north, and the 24 token credit
-                                       counters in the slices
+load-return        south end and row   capture register at the south end,
+router             slices              at most two stages north, and the 24
+                                       token credit counters, eight in each
+                                       slice
 AXI4-Lite          north end           the registers of the interface
 registers                              document, on ``clk_axi``
 memory BIST and    north end           the TAP on ``tck`` and a March C-
@@ -224,7 +224,11 @@ clock and reset    north end           ``u_axi_clock_gate``, the reset
 
 A load return is captured at the south edge, crosses at most two spine stages
 to the north row, is registered at the partition input and is written in the
-fifth cycle. Every spine stage is clock-gated on its valid bits.
+fifth cycle. Nothing north of the capture register can stall, so the return
+buffer that the 8 credits stand for needs no storage of its own: a held
+return would miss the five-cycle limit, and each credit goes back two cycles
+after its return was captured. Every spine stage is clock-gated on its valid
+bits.
 
 Test
 ----
