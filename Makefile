@@ -1,0 +1,41 @@
+# Angolar-ISU build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+-include tb/bench.mk
+-include model/model.mk
+
+SIGNOFF ?= signoff
+SIGNOFF_OUT = $(BUILD)/signoff-runs
+
+.PHONY: help ci lock sign-early signoff check-lanes placed-all
+
+help:
+	@echo "make ci          the checks that run on every landing"
+	@echo "make bench       every testbench run in the simulator"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS, then the sign-off runs"
+	@echo "make LEVEL-STAGE with LEVEL issue_partition or angolar_isu and STAGE synth, floorplan, pdn, place, cts, route, final, check, picture"
+
+# Check the lanes parameter at elaboration
+check-lanes:
+	bash tests/check_lanes.sh
+
+# Run the sign-off command's function checks on both levels
+lock:
+	$(SIGNOFF) lock
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*-function
+
+# Place both levels and hold them to the floorplan and the sign-off constraints
+placed-all: issue_partition-place issue_partition-check angolar_isu-place angolar_isu-check
+
+early-%: %-place
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/6_detail_place.def --out $(SIGNOFF_OUT)/$*-early
+
+ci: lock check-lanes function-issue_partition function-angolar_isu placed-all early-issue_partition early-angolar_isu
+	@echo "ci: every check passed"

@@ -1,0 +1,46 @@
+include = "signoff/angolar_isu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/angolar_isu/1_synth.v"
+def = "build/angolar_isu/final/angolar_isu.def"
+gds = "build/angolar_isu/final/angolar_isu.gds"
+
+[[macro]]
+name = "issue_partition"
+lef = "build/issue_partition/views/issue_partition.lef"
+gds = "build/issue_partition/final/issue_partition.gds"
+lib = { slow = "build/issue_partition/views/issue_partition_slow.lib", typical = "build/issue_partition/views/issue_partition_typical.lib", fast = "build/issue_partition/views/issue_partition_fast.lib" }
+report = "build/signoff/issue_partition/report.json"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/angolar_isu.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/angolar_isu.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+reason = "the cluster reset is asynchronous at the pin and is synchronized by u_reset.u_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+reason = "the TAP resets asynchronously on its own pin"
