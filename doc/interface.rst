@@ -295,7 +295,7 @@ Offset         Name       Type  Reset       Fields
                                             partition p an access warp
 0x030 + 4p     PARK<p>    RW    0xff        bit w = 1 parks warp w of
                                             partition p
-0x050 + 4p     BUSY<p>    RO    0x000       ``[7:0]`` warp w has work
+0x050 + 4p     BUSY<p>    RO    0x200       ``[7:0]`` warp w has work
                                             outstanding, ``[8]`` a token
                                             queue is not empty, ``[9]``
                                             partition idle
@@ -335,8 +335,13 @@ write 1; descending read 1, write 0; read 0 (any order). A read compares the
 whole word with the expected background.
 
 A start comes from BIST_CTRL or from the TAP. It is accepted only when every
-partition is idle and no BIST is running. An accepted start clears BIST_FAIL
-and the fail, refused and dropped bits, sets running and clears done. A
+partition has been idle for the last 16 ``clk`` cycles and no BIST is
+running, so a warp that was just parked, or an op still on its way to a
+partition, makes it refuse. A BIST_CTRL write starts BIST when byte strobe 0
+is set and data bit 0 is 1, and BIST_CTRL reads 0. An accepted start clears BIST_FAIL
+and the fail, refused and dropped bits, sets running and clears done.
+BIST_FAIL reads 0 while done is 0, and holds the last run's result while
+done is 1. A
 refused start sets refused and changes nothing else. The run takes at most
 800 ``clk`` cycles, after which running clears, done sets, and fail is the OR
 of the 150 fail bits. While BIST runs, ``op_ready`` is low and no warp
@@ -404,7 +409,9 @@ reset ends. A BIST that was running is abandoned. SRAM contents are not
 cleared.
 
 ``trst_n`` resets the TAP alone. It must be held low for at least one
-``tck`` period (20 ns). It withdraws a start that the core has not yet seen,
+``tck`` period (20 ns), and it must be asserted once after power-up, before
+or together with the first ``rst_n``, because the TAP's flops start
+undefined. It withdraws a start that the core has not yet seen,
 which is then lost without trace. A start that the core has already seen
 runs, or is refused, exactly once, and its handshake completes after
 ``trst_n`` is released. ``trst_n`` never stops a running BIST and never
