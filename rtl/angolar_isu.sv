@@ -162,6 +162,7 @@ module angolar_isu #(
   logic south_rst;
   logic [2:0] row_rst_n;
   logic ports_enable;
+  logic axi_ports_enable;
   logic clk_axi;
 
   // op distribution
@@ -285,11 +286,18 @@ module angolar_isu #(
   assign wb5_ready = partition_wb_ready[5] && ports_enable;
   assign mem_req_valid = request_valid && ports_enable;
   assign mem_ret_credit = return_credit && ports_enable;
-  assign s_axi_awready = control_awready && ports_enable;
-  assign s_axi_wready = control_wready && ports_enable;
-  assign s_axi_bvalid = control_bvalid && ports_enable;
-  assign s_axi_arready = control_arready && ports_enable;
-  assign s_axi_rvalid = control_rvalid && ports_enable;
+  assign s_axi_awready = control_awready && axi_ports_enable;
+  assign s_axi_wready = control_wready && axi_ports_enable;
+  assign s_axi_bvalid = control_bvalid && axi_ports_enable;
+  assign s_axi_arready = control_arready && axi_ports_enable;
+  assign s_axi_rvalid = control_rvalid && axi_ports_enable;
+
+  // retime the port enable onto the AXI clock
+  // The AXI outputs are timed against clk_axi, so their mask must change on
+  // a clk_axi edge. The copy still falls before the registers enter reset.
+  always_ff @(posedge clk_axi) begin
+    axi_ports_enable <= ports_enable;
+  end
 
   // tie the scan outputs until the chains are stitched
   assign scan_out = '0;

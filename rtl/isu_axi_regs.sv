@@ -110,7 +110,9 @@ module isu_axi_regs (
 
   // answer OKAY or SLVERR
   always_ff @(posedge clk_axi) begin
-    if (write_accept) begin
+    if (rst) begin
+      write_error <= 1'b0;
+    end else if (write_accept) begin
       write_error <= !write_mapped;
     end
   end
@@ -237,6 +239,13 @@ module isu_axi_regs (
   always_ff @(posedge clk_axi) begin
     if (read_accept) begin
       s_axi_rdata <= read_word;
+    end
+  end
+
+  always_ff @(posedge clk_axi) begin
+    if (rst) begin
+      read_error <= 1'b0;
+    end else if (read_accept) begin
       read_error <= !read_mapped;
     end
   end

@@ -22,6 +22,8 @@ module isu_sram_64x256 (
   logic data_q;
   logic compare_q;
   logic expect_q;
+  logic check_q;
+  logic [7:0] mismatch_q;
   logic ram_ce;
   logic ram_we;
   logic [5:0] ram_addr;
@@ -63,10 +65,25 @@ module isu_sram_64x256 (
     expect_q <= data_q;
   end
 
+  // compare in eight slices, then gather the slices a cycle later
+  // The 256-bit compare behind the 240 ps read does not fit one cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_q <= 1'b0;
+    end else begin
+      check_q <= compare_q;
+    end
+    if (compare_q) begin
+      for (int slice = 0; slice < 8; slice++) begin
+        mismatch_q[slice] <= rdata[32*slice +: 32] != {32{expect_q}};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || (bist_active && cmd_q == BIST_CLEAR)) begin
       bist_fail <= 1'b0;
-    end else if (compare_q && rdata != {256{expect_q}}) begin
+    end else if (check_q && mismatch_q != '0) begin
       bist_fail <= 1'b1;
     end
   end
