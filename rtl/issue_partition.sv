@@ -358,7 +358,6 @@ module issue_partition #(
   ) u_tokens (
     .clk(root_clk),
     .rst(rst),
-    .test_enable(scan_en),
     .lret_valid(lret_valid),
     .lret_data(lret_data),
     .lret_tag(lret_tag),

@@ -45,8 +45,8 @@ module isu_port_queue #(
     end
   endfunction
 
-  // Ready only reaches the output register's gate and a few pointer flops, so
-  // the pins are driven straight from flops.
+  // Ready reaches the output register's hold path and a few pointer flops,
+  // so the pins are driven straight from flops.
   assign taken = valid_q & out_ready;
   assign load = (held != '0) && (!valid_q || out_ready);
   assign out_valid = valid_q;
@@ -84,16 +84,21 @@ module isu_port_queue #(
   assign held_meta = entry_meta;
 
   // load the output register
+  // The gate opens on queue state alone and out_ready selects the hold path,
+  // because a gate enable from the pin was clocked far ahead of the mean
+  // register arrival that the pin's budget counts from.
   isu_clock_gate u_out_gate (
     .clk(clk),
-    .enable(rst | load),
+    .enable(rst | (held != '0)),
     .test_enable(test_enable),
     .gated_clk(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_data <= head_data;
-    out_meta <= head_meta;
+    if (load) begin
+      out_data <= head_data;
+      out_meta <= head_meta;
+    end
   end
 
   // store entries on their own gated clocks

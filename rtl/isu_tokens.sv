@@ -5,7 +5,6 @@ module isu_tokens #(
 ) (
   input logic clk,
   input logic rst,
-  input logic test_enable,
 
   // load returns from the pins
   input logic lret_valid,
@@ -31,7 +30,6 @@ module isu_tokens #(
 
   localparam int unsigned MACROS = ROW_BITS / 64;
 
-  logic data_clk;
   logic [ROW_BITS-1:0] data_q;
 
   // register the return at the pins
@@ -43,14 +41,11 @@ module isu_tokens #(
     end
   end
 
-  isu_clock_gate u_data_gate (
-    .clk(clk),
-    .enable(rst | lret_valid),
-    .test_enable(test_enable),
-    .gated_clk(data_clk)
-  );
-
-  always_ff @(posedge data_clk) begin
+  // capture the return row in every cycle
+  // A gate enabled by lret_valid would be clocked far ahead of the mean
+  // register arrival that the pin's budget counts from, so that path missed
+  // after the clock tree. The register only matters when fill is set.
+  always_ff @(posedge clk) begin
     data_q <= lret_data;
     fill_tag <= lret_tag;
   end
