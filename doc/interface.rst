@@ -165,8 +165,14 @@ ops that the port has accepted for it and not yet delivered, which covers the
 one cycle by which a registered copy at the source lags. An op with an empty
 partition mask or warp mask is accepted and discarded.
 
-``op_ready`` is low while ``rst_n`` or the reset pipeline holds the cluster
-in reset, and while memory BIST runs.
+Each partition's intake writes one warp buffer a cycle and holds four ops,
+so ops that select k warps of one partition can arrive at most about one in
+k cycles for long. Faster ops fill the input buffer, and ``op_ready`` then
+falls for a few cycles until the intake catches up. This never lasts while
+every selected warp has room, so it cannot block the port for good.
+
+``op_ready`` is also low while ``rst_n`` or the reset pipeline holds the
+cluster in reset, and while memory BIST runs.
 
 Issue
 -----
@@ -335,9 +341,9 @@ write 1; descending read 1, write 0; read 0 (any order). A read compares the
 whole word with the expected background.
 
 A start comes from BIST_CTRL or from the TAP. It is accepted only when every
-partition has been idle for the last 16 ``clk`` cycles and no BIST is
-running, so a warp that was just parked, or an op still on its way to a
-partition, makes it refuse. A BIST_CTRL write starts BIST when byte strobe 0
+partition has been idle for the last 16 ``clk`` cycles, or since the end of
+a reset, and no BIST is running. So a warp that was just parked, or an op
+still on its way to a partition, makes it refuse. A BIST_CTRL write starts BIST when byte strobe 0
 is set and data bit 0 is 1, and BIST_CTRL reads 0. An accepted start clears BIST_FAIL
 and the fail, refused and dropped bits, sets running and clears done.
 BIST_FAIL reads 0 while done is 0, and holds the last run's result while

@@ -70,8 +70,12 @@ module isu_bist_sequencer (
   end
 
   // count idle cycles
+  // A reset leaves every partition idle, so the count starts full and a
+  // start right after the release is not refused.
   always_ff @(posedge clk) begin
-    if (rst || !partitions_idle) begin
+    if (rst) begin
+      idle_count <= 5'(IDLE_CYCLES);
+    end else if (!partitions_idle) begin
       idle_count <= '0;
     end else if (!partitions_ready) begin
       idle_count <= idle_count + 5'd1;
