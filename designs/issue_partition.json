@@ -70,7 +70,9 @@
    "+test=bist",
    "+test=park",
    "+test=backpressure",
-   "+test=hazards"
+   "+test=hazards",
+   "+test=credits",
+   "+test=tap"
   ]
  },
  "spec": "doc/interface.rst",
