@@ -163,6 +163,7 @@ module angolar_isu #(
   logic [2:0] row_rst_n;
   logic ports_enable;
   logic axi_ports_enable;
+  logic south_ports_enable;
   logic clk_axi;
 
   // op distribution
@@ -268,24 +269,32 @@ module angolar_isu #(
     .gated_clk(clk_axi)
   );
 
-  // hold the handshakes low through the reset
-  // The synchronized reset masks them two cycles before the logic behind
-  // them enters reset, so no port accepts a transfer that the reset clears.
+  // hold the spine's handshakes low through the reset
+  // The synchronized reset masks them before the logic behind them enters
+  // reset, so no port accepts a transfer that the reset clears. Each
+  // partition masks its own lane handshakes.
   assign op_ready = distributor_op_ready && ports_enable;
-  assign opnd0_valid = partition_opnd_valid[0] && ports_enable;
-  assign opnd1_valid = partition_opnd_valid[1] && ports_enable;
-  assign opnd2_valid = partition_opnd_valid[2] && ports_enable;
-  assign opnd3_valid = partition_opnd_valid[3] && ports_enable;
-  assign opnd4_valid = partition_opnd_valid[4] && ports_enable;
-  assign opnd5_valid = partition_opnd_valid[5] && ports_enable;
-  assign wb0_ready = partition_wb_ready[0] && ports_enable;
-  assign wb1_ready = partition_wb_ready[1] && ports_enable;
-  assign wb2_ready = partition_wb_ready[2] && ports_enable;
-  assign wb3_ready = partition_wb_ready[3] && ports_enable;
-  assign wb4_ready = partition_wb_ready[4] && ports_enable;
-  assign wb5_ready = partition_wb_ready[5] && ports_enable;
-  assign mem_req_valid = request_valid && ports_enable;
-  assign mem_ret_credit = return_credit && ports_enable;
+  assign opnd0_valid = partition_opnd_valid[0];
+  assign opnd1_valid = partition_opnd_valid[1];
+  assign opnd2_valid = partition_opnd_valid[2];
+  assign opnd3_valid = partition_opnd_valid[3];
+  assign opnd4_valid = partition_opnd_valid[4];
+  assign opnd5_valid = partition_opnd_valid[5];
+  assign wb0_ready = partition_wb_ready[0];
+  assign wb1_ready = partition_wb_ready[1];
+  assign wb2_ready = partition_wb_ready[2];
+  assign wb3_ready = partition_wb_ready[3];
+  assign wb4_ready = partition_wb_ready[4];
+  assign wb5_ready = partition_wb_ready[5];
+  assign mem_req_valid = request_valid && south_ports_enable;
+  assign mem_ret_credit = return_credit && south_ports_enable;
+
+  // retime the port enable to the south end
+  // The memory port lies 800 um from the synchronizer. The copy still falls
+  // a cycle before the south end enters reset.
+  always_ff @(posedge clk) begin
+    south_ports_enable <= ports_enable;
+  end
   assign s_axi_awready = control_awready && axi_ports_enable;
   assign s_axi_wready = control_wready && axi_ports_enable;
   assign s_axi_bvalid = control_bvalid && axi_ports_enable;

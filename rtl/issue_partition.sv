@@ -84,6 +84,9 @@ module issue_partition #(
   end
 
   logic rst;
+  logic port_quiet;
+  logic opnd_valid_q;
+  logic wb_ready_q;
   logic root_clk;
   logic root_enable;
 
@@ -164,9 +167,16 @@ module issue_partition #(
   logic [MREQ_META-1:0] mreq_out_meta;
 
   // register the pin reset once
+  // port_quiet is a copy of rst for the outer-edge handshakes alone, so the
+  // mask stays off the reset's large fanout tree.
   always_ff @(posedge clk) begin
     rst <= !rst_n;
+    port_quiet <= !rst_n;
   end
+
+  // hold the lane handshakes low while the logic behind them is in reset
+  assign opnd_valid = opnd_valid_q && !port_quiet;
+  assign wb_ready = wb_ready_q && !port_quiet;
 
   // register configuration, credits and the BIST bus on the free clock
   always_ff @(posedge clk) begin
@@ -338,7 +348,7 @@ module issue_partition #(
     .rst(rst),
     .test_enable(scan_en),
     .wb_valid(wb_valid),
-    .wb_ready(wb_ready),
+    .wb_ready(wb_ready_q),
     .wb_data(wb_data),
     .wb_warp(wb_warp),
     .wb_reg(wb_reg),
@@ -387,7 +397,7 @@ module issue_partition #(
     .write_data(operand),
     .write_last(opnd_last),
     .write_meta(opnd_meta),
-    .out_valid(opnd_valid),
+    .out_valid(opnd_valid_q),
     .out_ready(opnd_ready),
     .out_data(opnd_rows),
     .out_meta(opnd_out_meta),
