@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 -include tb/bench.mk
 -include model/model.mk
 

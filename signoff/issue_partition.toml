@@ -27,3 +27,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# Port budgets of the partition. The outer edge carries the cluster's
+# 320 ps lane budget, and on the inner edge the spine takes 60% of the period.
+[[timing.port]]
+name = "opnd_*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.5454]
+output_ns = [0.0, 0.5454]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6

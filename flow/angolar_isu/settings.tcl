@@ -1,0 +1,41 @@
+# Angolar-ISU cluster settings
+
+# Floorplan
+set grid_x 1.728
+set grid_y 8.64
+set spine_width 100.224
+set outer_gap 1.728
+set row_channel 8.64
+set edge_margin 8.64
+set macro_halo 2.16
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set bump_pitch 50.0
+set supply_pin_layer M9
+set bump_size 16.0
+
+# Placement
+set unbuffered_ports {opnd* wb*}
+set place_density 0.6
+set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL*}
+
+# Scan
+set scan_clocks {clk tck}
+set scan_chain_ranges {clk {0 15} tck {16 16}}
+set block_chains 16
+set sync_first_stage_pattern {*.meta$*}
+
+# Clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 5

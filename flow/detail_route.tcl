@@ -1,0 +1,20 @@
+# Detailed route stage
+
+source flow/open.tcl
+source flow/save.tcl
+
+set ::clock_tree_built 1
+open_stage 8_global_route
+set_propagated_clock [all_clocks]
+
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $build_dir/reports/9_route_drc.rpt -verbose 1
+
+# Fill the rows after routing
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+global_connect
+check_placement -verbose
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_stage_timing 9_detail_route
+save_stage 9_detail_route

@@ -1,0 +1,148 @@
+# Physical flow stages
+
+LEVELS := issue_partition angolar_isu
+BUILD ?= build
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wildcard rtl/*.sv)))
+export THREADS
+
+.PHONY: FORCE
+
+# Each stage reads a content stamp of its inputs, which changes only when one of them does.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(filter-out FORCE,$^)) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "stamp: inputs of $(@F) changed"; fi
+endef
+
+# Run one stage script on a level
+define run_stage
+	@echo "stage: $(2) of $(1)"
+	env LEVEL=$(1) BUILD_DIR=$(BUILD)/$(1) \
+	  $(PLACE_AND_ROUTE) flow/$(2).tcl > $(BUILD)/$(1)/logs/$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/logs/$(2).log; exit 1; }
+	@grep -h '^report:' $(BUILD)/$(1)/logs/$(2).log || true
+endef
+
+# The partition's views for the top, the final ones once they exist
+PARTITION_VIEW_DIR = $(BUILD)/issue_partition/views
+issue_partition_BLOCKS :=
+angolar_isu_BLOCKS := $(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_slow.lib
+
+FLOW_COMMON = flow/open.tcl flow/save.tcl
+
+define level_rules
+$(1)_DIR := $(BUILD)/$(1)
+$(1)_RTL_FILES ?= $$(RTL_FILES)
+$(1)_SETTINGS := flow/$(1)/settings.tcl constraints/$(1).sdc $(FLOW_COMMON)
+
+# Synthesis
+$$($(1)_DIR)/stamps/synth: $$($(1)_RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(filter %.lib,$$(wildcard $$($(1)_BLOCKS))) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/1_synth.v: $$($(1)_DIR)/stamps/synth
+	@echo "stage: synthesis of $(1)"
+	@mkdir -p $$($(1)_DIR)/logs
+	env DESIGN=$(1) OUT_DIR=$$($(1)_DIR) RTL_FILES="$$($(1)_RTL_FILES)" BLOCK_LIBS="$$(filter %.lib,$$(wildcard $$($(1)_BLOCKS)))" \
+	  $$(SYNTHESIS) > $$($(1)_DIR)/logs/synth.log 2>&1 || { tail -20 $$($(1)_DIR)/logs/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $$($(1)_DIR)/logs/synth.log || true
+	python3 flow/cell_counts.py $$@ > $$($(1)_DIR)/synth_counts.rpt
+	@cat $$($(1)_DIR)/synth_counts.rpt
+
+# Floorplan, macros and pins
+$$($(1)_DIR)/stamps/floorplan: $$($(1)_DIR)/1_synth.v flow/floorplan.tcl flow/$(1)/floorplan.tcl $$($(1)_SETTINGS) $$($(1)_BLOCKS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
+	$$(call run_stage,$(1),floorplan)
+
+# Power grid
+$$($(1)_DIR)/stamps/pdn: $$($(1)_DIR)/2_floorplan.odb flow/pdn.tcl flow/$(1)/pdn.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/3_pdn.odb: $$($(1)_DIR)/stamps/pdn
+	$$(call run_stage,$(1),pdn)
+
+# Scan flop swap
+$$($(1)_DIR)/stamps/scan_swap: $$($(1)_DIR)/3_pdn.odb flow/scan_swap.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/4_scan_swap.odb: $$($(1)_DIR)/stamps/scan_swap
+	$$(call run_stage,$(1),scan_swap)
+
+# Global placement and scan stitching
+$$($(1)_DIR)/stamps/global_place: $$($(1)_DIR)/4_scan_swap.odb flow/global_place.tcl flow/scan_stitch.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/5_global_place.odb: $$($(1)_DIR)/stamps/global_place
+	$$(call run_stage,$(1),global_place)
+
+# Detailed placement, with the DEF for the early sign-off check
+$$($(1)_DIR)/stamps/detail_place: $$($(1)_DIR)/5_global_place.odb flow/detail_place.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/stamps/detail_place
+	$$(call run_stage,$(1),detail_place)
+
+# Clock tree
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_detail_place.odb flow/cts.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts
+	$$(call run_stage,$(1),cts)
+
+# Global route
+$$($(1)_DIR)/stamps/global_route: $$($(1)_DIR)/7_cts.odb flow/global_route.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/stamps/global_route
+	$$(call run_stage,$(1),global_route)
+
+# Detailed route
+$$($(1)_DIR)/stamps/detail_route: $$($(1)_DIR)/8_global_route.odb flow/detail_route.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/stamps/detail_route
+	$$(call run_stage,$(1),detail_route)
+
+# Final database, GDS and views
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/9_detail_route.odb flow/final.tcl flow/merge_gds.py flow/views.tcl $$($(1)_SETTINGS) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
+	$$(call run_stage,$(1),final)
+	$$(PYTHON_EXE) flow/merge_gds.py $(1) $$($(1)_DIR)
+	for corner in slow typical fast; do \
+	  env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) CORNER=$$$$corner $$(PLACE_AND_ROUTE) flow/views.tcl \
+	    > $$($(1)_DIR)/logs/views_$$$$corner.log 2>&1 || exit 1; \
+	done
+
+# Floorplan and scan check
+$$($(1)_DIR)/check_floorplan.rpt: $$($(1)_DIR)/6_detail_place.odb scripts/check_floorplan.tcl flow/$(1)/settings.tcl
+	env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) $$(PLACE_AND_ROUTE) scripts/check_floorplan.tcl > $$@.log 2>&1 \
+	  && mv $$@.log $$@ || { cat $$@.log; exit 1; }
+	@tail -3 $$@
+
+# Picture of the placed design
+$$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/6_detail_place.odb flow/picture.tcl
+	env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) STAGE=6_detail_place $$(LAYOUT_VIEWER) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-check $(1)-picture
+$(1)-synth: $$($(1)_DIR)/1_synth.v
+$(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
+$(1)-pdn: $$($(1)_DIR)/3_pdn.odb
+$(1)-place: $$($(1)_DIR)/6_detail_place.odb
+$(1)-cts: $$($(1)_DIR)/7_cts.odb
+$(1)-route: $$($(1)_DIR)/9_detail_route.odb
+$(1)-final: $$($(1)_DIR)/final/$(1).gds
+$(1)-check: $$($(1)_DIR)/check_floorplan.rpt
+$(1)-picture: $$($(1)_DIR)/$(1)_placed.png
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# Views of the partition for the top: the final ones once routed, else those of the placed partition
+$(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_slow.lib: $(BUILD)/issue_partition/6_detail_place.odb flow/views.tcl
+	env LEVEL=issue_partition BUILD_DIR=$(BUILD)/issue_partition CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl \
+	  > $(BUILD)/issue_partition/logs/views_slow.log 2>&1 || { tail -20 $(BUILD)/issue_partition/logs/views_slow.log; exit 1; }

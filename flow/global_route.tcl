@@ -1,0 +1,23 @@
+# Global route stage
+
+source flow/open.tcl
+source flow/save.tcl
+
+set ::clock_tree_built 1
+open_stage 7_cts
+set_propagated_clock [all_clocks]
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_stage_timing 8_global_route
+save_stage 8_global_route

@@ -1,0 +1,180 @@
+# Issue partition floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Snap a length up or down to a grid, in microns
+proc snap_up {value grid} {
+  expr {ceil($value / $grid - 1e-9) * $grid}
+}
+proc snap_down {value grid} {
+  expr {floor($value / $grid + 1e-9) * $grid}
+}
+
+# Sort macros and cells
+set rams {}
+set regfiles {}
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  switch -glob [$master getName] {
+    fakeram7_64x256 {
+      lappend rams $inst
+      set macro_area [expr {$macro_area + $area}]
+    }
+    fakeregfile_64x64 {
+      lappend regfiles $inst
+      set macro_area [expr {$macro_area + $area}]
+    }
+    default {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+}
+puts [format "floorplan: %d SRAMs, %d register files, macros %.0f um2, cells %.0f um2" \
+  [llength $rams] [llength $regfiles] $macro_area $cell_area]
+
+# Size the outline from the starting utilization
+set ram_master [[lindex $rams 0] getMaster]
+set ram_width [expr {[$ram_master getWidth] / double($dbu)}]
+set ram_height [expr {[$ram_master getHeight] / double($dbu)}]
+set regfile_master [[lindex $regfiles 0] getMaster]
+set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
+set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
+
+set array_width [expr {$west_gap + 4 * $ram_width + 2 * $channel_width + $east_strip}]
+set array_height [expr {3 * $macro_pitch_y + $ram_height + 2 * ($regfile_height + 2 * $macro_halo)}]
+if {[llength $outline] == 2} {
+  lassign $outline width height
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+
+  # Take the smallest outline on the grid that holds that area, near the planned aspect
+  set best {}
+  set ideal_height [expr {sqrt($core_area * $aspect_ratio)}]
+  for {set step -3} {$step <= 3} {incr step} {
+    set height [expr {[snap_up $ideal_height $grid_y] + $step * $grid_y}]
+    set width [snap_up [expr {$core_area / $height}] $grid_x]
+    if {$width < $array_width || $height < $array_height} {
+      continue
+    }
+    if {$best eq "" || $width * $height < [lindex $best 0] * [lindex $best 1]} {
+      set best [list $width $height]
+    }
+  }
+  if {$best eq ""} {
+    set best [list [snap_up $array_width $grid_x] [snap_up $array_height $grid_y]]
+  }
+  lassign $best width height
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]
+puts [format "floorplan: outline %.3f x %.3f um, utilization %.1f%%" $width $height $utilization]
+
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+odb::dbDoubleProperty_create $block start_utilization [expr {$utilization / 100.0}]
+source $platform/openRoad/make_tracks.tcl
+
+# Register file columns
+# Each lane half has a pair of columns facing its channel. The SRAM pins are all on the left edge,
+# so the west column of a pair is mirrored (MY) to turn its pins towards the channel.
+set array_bottom [snap_down [expr {($height - 3 * $macro_pitch_y - $ram_height) / 2}] 2.16]
+set array_top [expr {$array_bottom + 3 * $macro_pitch_y + $ram_height}]
+set column_x {}
+set x $west_gap
+foreach step [list $channel_width 0 $channel_width 0] {
+  lappend column_x [snap_up $x 0.432]
+  set x [expr {[lindex $column_x end] + $ram_width + $step}]
+}
+set channel_left [list [expr {[lindex $column_x 0] + $ram_width}] [expr {[lindex $column_x 2] + $ram_width}]]
+set channel_right [list [lindex $column_x 1] [lindex $column_x 3]]
+
+# Split the SRAMs by lane half, then by bank and depth in name order
+set halves {{} {}}
+foreach ram [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $rams] {
+  if {![regexp $regfile_half_regexp [string map {\\ {}} [$ram getName]] -> half]} {
+    error "floorplan: no lane half in [$ram getName]"
+  }
+  lset halves $half [concat [lindex $halves $half] [list $ram]]
+}
+
+foreach half {0 1} {
+  set index 0
+  foreach ram [lindex $halves $half] {
+    set column [expr {2 * $half + $index / 4}]
+    set row [expr {$index % 4}]
+    set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    set y [expr {$array_bottom + $row * $macro_pitch_y}]
+    place_macro -macro_name [$ram getName] -location [list [lindex $column_x $column] $y] \
+      -orientation $orientation -exact
+    incr index
+  }
+}
+
+# Token queues at the ends of the lane channels, op buffer near the inner edge
+set queues {}
+set op_buffer {}
+foreach regfile [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles] {
+  if {[string match $op_buffer_pattern [string map {\\ {}} [$regfile getName]]]} {
+    set op_buffer $regfile
+  } else {
+    lappend queues $regfile
+  }
+}
+if {[llength $queues] != 8 || $op_buffer eq ""} {
+  error "floorplan: expected 8 token queues and the op buffer, found [llength $queues] and '$op_buffer'"
+}
+
+set north_y [snap_up [expr {$array_top + $macro_halo}] 2.16]
+set south_y [snap_down [expr {$array_bottom - $macro_halo - $regfile_height}] 2.16]
+set index 0
+foreach queue $queues {
+  set channel [expr {$index / 4}]
+  set y [expr {($index % 4) / 2 == 0 ? $north_y : $south_y}]
+  if {$index % 2 == 0} {
+    set x [snap_up [lindex $channel_left $channel] 0.432]
+    set orientation MY
+  } else {
+    set x [snap_down [expr {[lindex $channel_right $channel] - $regfile_width}] 0.432]
+    set orientation R0
+  }
+  place_macro -macro_name [$queue getName] -location [list $x $y] -orientation $orientation -exact
+  incr index
+}
+if {$op_buffer ne ""} {
+  set x [snap_down [expr {$width - $west_gap - $regfile_width}] 0.432]
+  place_macro -macro_name [$op_buffer getName] -location [list $x $north_y] -orientation R0 -exact
+}
+
+# Outer edge pins by lane half
+# West lanes (bits 0 to 255 of each 512-bit word) leave beside the bank array, east lanes in the bands
+# above and below it. Control pins of the operand and writeback ports stay beside the array.
+set beside {}
+set north_band {}
+set south_band {}
+set inner {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![string match opnd_* $name] && ![string match wb_* $name]} {
+    lappend inner $name
+  } elseif {[regexp {_data\[(\d+)\]$} $name -> bit] && ($bit % 512) >= 256} {
+    if {($bit % 512) / 32 < 12} {
+      lappend north_band $name
+    } else {
+      lappend south_band $name
+    }
+  } else {
+    lappend beside $name
+  }
+}
+set_io_pin_constraint -pin_names $beside -region [format "left:%.3f-%.3f" $array_bottom $array_top]
+set_io_pin_constraint -pin_names $north_band -region [format "left:%.3f-%.3f" $array_top $height]
+set_io_pin_constraint -pin_names $south_band -region [format "left:0-%.3f" $array_bottom]
+set_io_pin_constraint -pin_names $inner -region "right:*"
+place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
+puts [format "floorplan: %d pins beside the array, %d in the north band, %d in the south band, %d inner" \
+  [llength $beside] [llength $north_band] [llength $south_band] [llength $inner]]

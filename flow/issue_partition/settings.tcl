@@ -1,0 +1,43 @@
+# Issue partition settings
+
+# Floorplan
+set start_utilization 0.62
+set aspect_ratio [expr {270.0 / 200.0}]
+set grid_x 1.728
+set grid_y 8.64
+set outline {}
+set west_gap 3.456
+set east_strip 15.552
+set channel_width 25.0
+set macro_pitch_y 47.52
+set macro_halo 2.16
+set regfile_half_regexp {g_half\[(\d)\]}
+set op_buffer_pattern {*u_op_buffer*}
+set pin_layers {M4 M6}
+
+# Routing layers
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid
+set supply_pin_layer M6
+
+# Placement
+set unbuffered_ports {}
+set place_density 0.55
+set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL*}
+
+# Scan
+set scan_clocks {clk}
+set scan_chain_ranges {clk {0 15}}
+set block_chains 0
+set sync_first_stage_pattern {*.meta$*}
+
+# Clock tree
+set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set hold_margin 5

@@ -1,0 +1,64 @@
+# Design loading
+
+set level $::env(LEVEL)
+set build_dir $::env(BUILD_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set thread_count 4
+if {[info exists ::env(THREADS)]} {
+  set thread_count $::env(THREADS)
+}
+set_thread_count $thread_count
+file mkdir $build_dir/reports
+
+source flow/$level/settings.tcl
+
+# Read technology, cells, memories and the partition's abstract at the top
+proc load_libraries {{corner slow}} {
+  global platform level build_dir
+  set lib_dir $platform/lib/NLDM
+  set tag [dict get {slow SS typical TT fast FF} $corner]
+
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  read_lef $platform/lef/fakeram7_64x256.lef
+  read_lef $platform/lef/fakeregfile_64x64.lef
+
+  foreach vt {RVT LVT SLVT} {
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_*.lib.gz] 0]
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  read_liberty $lib_dir/fakeram7_64x256.lib
+  read_liberty $lib_dir/fakeregfile_64x64.lib
+
+  if {$level eq "angolar_isu"} {
+    set views [file dirname $build_dir]/issue_partition/views
+    read_lef $views/issue_partition.lef
+    read_liberty $views/issue_partition_$corner.lib
+  }
+  set_dont_use $::dont_use_cells
+}
+
+# Read the constraints of one mode, and the wire values of the platform
+proc read_constraints {{sdc ""} {mode func}} {
+  global level platform
+  if {$sdc eq ""} {
+    set sdc constraints/$level.sdc
+  }
+  set ::SIGNOFF_MODE $mode
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $sdc
+  source $platform/setRC.tcl
+}
+
+# Open the database that an earlier stage saved
+proc open_stage {stage {corner slow} {sdc ""}} {
+  global build_dir
+  load_libraries $corner
+  read_db $build_dir/$stage.odb
+  read_constraints $sdc
+}

@@ -1,0 +1,153 @@
+# Scan chains by location
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Follow a clock pin back through buffers, inverters and clock gates to its port
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# The net that a chain element drives on, made if the output is open
+proc output_net {iterm} {
+  global block
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[[$iterm getInst] getName]_[[$iterm getMTerm] getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Move an input pin onto a new net
+proc reconnect {iterm net} {
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# Drive a scan output port from the last element, in place of its tie-off
+proc drive_port {port net index} {
+  global block db
+  set port_net [[$block findBTerm $port] getNet]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      $iterm disconnect
+      set used 0
+      foreach pin [$driver getITerms] {
+        if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+          set used 1
+        }
+      }
+      if {!$used} {
+        odb::dbInst_destroy $driver
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set location [[$block findBTerm $port] getBBox]
+  $buffer setLocation [$location xMin] [$location yMin]
+  $buffer setPlacementStatus PLACED
+}
+
+# Collect the scan elements by clock root, each with its chain input pin and output pin
+set elements [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    set input [$inst findITerm SI]
+  } elseif {[string match DFFASRHQN* $master]} {
+    set mux [$block findInst "[$inst getName]_scan_mux"]
+    set input [$mux findITerm A2]
+  } else {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root ni $scan_clocks} {
+    error "scan: [$inst getName] is clocked from '$root', which has no chains"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend elements $root [list $x $y [$inst getName] $input [$inst findITerm QN]]
+}
+
+# Cut the elements of each clock into chains of equal length, in stripes across the core
+foreach root $scan_clocks {
+  set members [lsort -integer -index 0 [dict get $elements $root]]
+  set chains [dict get $scan_chain_ranges $root]
+  set first [lindex $chains 0]
+  set count [expr {[lindex $chains 1] - $first + 1}]
+  set total [llength $members]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set from [expr {$chain * $total / $count}]
+    set to [expr {($chain + 1) * $total / $count - 1}]
+    set stripe [lrange $members $from $to]
+    if {$chain % 2 == 0} {
+      set stripe [lsort -integer -index 1 $stripe]
+    } else {
+      set stripe [lsort -integer -decreasing -index 1 $stripe]
+    }
+
+    # A chain must not end on the first stage of a synchronizer, so that one moves a place up
+    set last [lindex $stripe end]
+    if {[llength $stripe] > 1 && [string match $sync_first_stage_pattern [string map {\\ {}} [lindex $last 2]]]} {
+      set stripe [linsert [lrange $stripe 0 end-1] end-1 $last]
+    }
+    dict set chain_members [expr {$first + $chain}] $stripe
+  }
+}
+
+# Stitch each chain, through the hardened blocks where the level has them
+set hardened {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "issue_partition"} {
+    lappend hardened [$inst getName]
+  }
+}
+set hardened [lsort -dictionary $hardened]
+set stitched 0
+dict for {chain stripe} $chain_members {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach element $stripe {
+    reconnect [lindex $element 3] $net
+    set net [output_net [lindex $element 4]]
+    incr stitched
+  }
+  if {$chain < $block_chains} {
+    foreach name $hardened {
+      set instance [$block findInst $name]
+      reconnect [$instance findITerm "scan_in\[$chain\]"] $net
+      set net [output_net [$instance findITerm "scan_out\[$chain\]"]]
+    }
+  }
+  drive_port "scan_out\[$chain\]" $net $chain
+  puts [format "report: chain %d holds %d flops" $chain [llength $stripe]]
+}
+puts "report: stitched $stitched flops into [dict size $chain_members] chains"

@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one run of the flow on the full design at the slow corner. Timing
+is from the stage that the run reached, with estimated parasitics. Overflow
+counts the global router's overflowing track edges. Cells are the instances in
+the database at that stage, taps and buffers included, and area is the cell
+and macro area. No run has reached detailed routing, so no DRC count exists
+yet.
+
+===== ============= =============== ========== ========== ========= ========== ====== =========== ========
+Run   Commit        Stage           WNS        TNS        Hold      Overflow   DRC    Area        Cells
+===== ============= =============== ========== ========== ========= ========== ====== =========== ========
+001   uncommitted   placement       -82.0 ps   -82.0 ps   +21.0 ps  not run    none   39,164 um2  85,068
+002   uncommitted   global route    -313.2 ps  -6782 ps   +4.0 ps   158,670    none   39,178 um2  106,391
+003   uncommitted   global route    -307.9 ps  -5145 ps   -4.5 ps   181,567    none   39,292 um2  103,662
+004p  uncommitted   placement       +12.5 ps   0          +21.3 ps  not run    none   39,545 um2  89,568
+004t  uncommitted   placement       -314.7 ps  -26848 ps  +23.6 ps  not run    none   362,410 um2 83,718
+===== ============= =============== ========== ========== ========= ========== ====== =========== ========
+
+Run 004 has two rows, the partition (004p) and the top (004t); the top's area
+counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
+(+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
+enables.
+
+First synthesis
+---------------
+
+============ ============ ========== =========== ==============================
+Level        Cells        Registers  SLVT share  Estimate
+============ ============ ========== =========== ==============================
+partition    54,395       20,509     3.0%        49,000
+partition    57,586       20,653     0.9%        49,000, RTL of run 004
+top          34,057       16,281     0.7%        33,000, partitions as blocks
+============ ============ ========== =========== ==============================
+
+Records
+-------
+
+- ``001-partition-first-placement.rst``
+- ``002-partition-clock-tree-and-route.rst``
+- ``003-partition-channel-mouths.rst``
+- ``004-cluster-first-placement.rst``
