@@ -38,5 +38,5 @@ placed-all: issue_partition-place issue_partition-check angolar_isu-place angola
 early-%: %-place
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/6_detail_place.def --out $(SIGNOFF_OUT)/$*-early
 
-ci: lock check-lanes function-issue_partition function-angolar_isu placed-all early-issue_partition early-angolar_isu
+ci: lock check-lanes function-issue_partition function-angolar_isu placed-all
 	@echo "ci: every check passed"

@@ -150,8 +150,9 @@ Distribution
 ~~~~~~~~~~~~
 
 An accepted op is written into the op buffer of every warp that the two
-masks select, so one transfer can feed up to 48 warps. Each warp buffer holds
-8 ops. Ops for one warp are kept in the order in which the port accepted
+masks select, so one transfer can feed up to 48 warps. Each warp holds up to
+10 ops, 8 in its buffer and its next two in registers, and ``op_space``
+counts all 10. Ops for one warp are kept in the order in which the port accepted
 them, and each warp issues its ops in that order.
 
 ``op_ready`` is driven from a register. The cluster holds accepted ops in a
@@ -166,8 +167,10 @@ one cycle by which a registered copy at the source lags. An op with an empty
 partition mask or warp mask is accepted and discarded.
 
 Each partition's intake writes one warp buffer a cycle and holds four ops,
-so ops that select k warps of one partition can arrive at most about one in
-k cycles for long. Faster ops fill the input buffer, and ``op_ready`` then
+and an intake entry is free again about seven cycles after the port accepted
+its op. Ops that select k warps of one partition can therefore arrive, for
+long, at no more than the lower of one op in k cycles and four ops in seven
+cycles. Faster ops fill the input buffer, and ``op_ready`` then
 falls for a few cycles until the intake catches up. This never lasts while
 every selected warp has room, so it cannot block the port for good.
 

@@ -47,7 +47,11 @@ The models around the cluster behave as the interface document requires:
 
 * The op source sends its queue in order and, in its normal mode, presents
   an op only when every selected warp had its ``op_space`` bit set in the
-  previous cycle, which is the registered copy that the rule allows.
+  cycle just before, which is the registered copy that the rule allows.
+  Because the rule holds in every cycle in which an op is presented, an op
+  that is still waiting for ``op_ready`` is withdrawn when one of its bits
+  falls and presented again once the bits are back. The bench fails with a
+  bench error if the source ever presents an op against the rule.
 * The lanes accept rows with a ready pattern (a percentage), compute a result
   for every op with ``dst_en`` from the row they received, and return each
   row after a fixed or random latency, in order or in any order.
@@ -55,8 +59,10 @@ The models around the cluster behave as the interface document requires:
   or random latency in any order, sends a return only while it holds one of
   its 8 credits, and fails the run if ``mem_ret_credit`` would give it a
   ninth.
-* In reset the lanes and the L1 drop everything outstanding, and the L1
-  holds 8 credits again before the release.
+* In reset the lanes, the L1 and the AXI master drop everything
+  outstanding, together with any transfer that the cluster makes in the
+  first seven cycles of a reset, and the L1 holds 8 credits again before
+  the release.
 
 Reference model
 ---------------
@@ -86,9 +92,19 @@ The bench checks:
 * ``ISSUED<p>`` and ``BUSY<p>`` whenever the traffic has drained,
 * every register's reset value and read and write behaviour, BIST results,
   IDCODE and the TAP's register lengths,
-* that AXI outputs change only on ``clk_axi`` edges and that the listed
-  outputs are low in every cycle of a reset after the first,
-* ``op_ready`` within 12 cycles of every release.
+* that AXI outputs change only on ``clk_axi`` edges,
+* that the outputs listed in the interface document under Resets are low,
+  and that no transfer is accepted, from the eighth rising edge of ``clk``
+  at which ``rst_n`` is low until the release (edges 0 to 6 are not
+  checked),
+* ``op_ready`` within 12 cycles of every release, except where a BIST start
+  written at the release holds it low,
+* that ``op_ready`` is never low for more than 34 cycles in a row while an
+  op is presented and every warp that it or the last six accepted ops
+  select has its ``op_space`` bit set,
+* that a BIST start is accepted in the first cycles after a release and 24
+  cycles after the PARK answer that made a partition idle, and refused
+  within 16 cycles of that park.
 
 Every run has a watchdog (200,000 cycles) and fails when work is outstanding
 and no port moves for 3,000 cycles. A run ends with ``BENCH PASS``, or stops
@@ -107,7 +123,7 @@ each run and a final count. You can run one case by hand:
    make -f tb/bench.mk build/bench/angolar_isu_tb
    build/bench/angolar_isu_tb +test=hazards +period_ns=0.909
 
-The build takes about 40 seconds and all twelve runs about 6 seconds on RTL.
+The build takes about 50 seconds and all twelve runs about 8 seconds on RTL.
 ``+step=N`` thins the reset sweep of ``tap_reset``, and
 ``+verilator+seed+N`` changes the random programs and ready patterns.
 
@@ -164,10 +180,12 @@ Runs
      - Registers, R7
    * - ``bist``
      - BIST through AXI (with a second start while it runs), through the
-       TAP, with a partition not idle, and from idle partitions after
-       traffic.
+       TAP, with a partition not idle, from idle partitions after traffic,
+       24 cycles after a park that made partition 0 idle, right behind such
+       a park, and from a write posted in the first cycle after a release.
      - Pass on all 150 SRAMs, status bits, ``op_ready`` low for 640 to 800
-       cycles, refusal, BIST_STATUS through the TAP, IDCODE.
+       cycles, refusal, the 16-cycle idle window on both sides,
+       BIST_STATUS through the TAP, IDCODE.
      - Memory BIST, R5
    * - ``park``
      - A park written at 28 successive offsets against a compute op, a load,
@@ -211,12 +229,27 @@ Runs
 Readings of the interface document
 ----------------------------------
 
-Two points of the interface document are read as follows. ``BUSY<p>`` is
+Three points of the interface document are read as follows. ``BUSY<p>`` is
 expected to read 0x200 after reset, because the idle definition holds then,
-although the register table gives 0x000. ``op_ready`` is held to stay high
-for a source that follows the ``op_space`` rule only where ops select a
-single warp, since the document does not give the rate at which a partition
-takes an op that selects many warps.
+although the register table gives 0x000.
+
+The eighth cycle after ``rst_n`` falls is taken as the eighth rising edge of
+``clk`` at which ``rst_n`` is low, so the first seven edges are left
+unchecked.
+
+``op_ready`` is held to stay high for a source that follows the
+``op_space`` rule where ops select a single warp, because one op a cycle
+then matches the intake's rate of one warp a cycle. For ops that select many
+warps, ``op_ready`` may fall, and the bench bounds how long. When
+``op_ready`` is low the input buffer is full and the intake of some
+partition holds four ops. That intake frees an entry at the latest when it
+has written all four, which takes at most 4 x 8 = 32 cycles while every
+selected warp has room. One cycle to deliver the oldest op of the input
+buffer and one for the register that drives ``op_ready`` give a bound of 34
+cycles. The undelivered ops are among the last six accepted (two in the
+input buffer and four in an intake), so the bound is applied only while
+their warps and those of the presented op all have their ``op_space`` bit
+set.
 
 Measuring the issue rate
 ------------------------
@@ -244,7 +277,10 @@ in the same way.
 Results
 -------
 
-On the RTL in the tree when this plan was written:
+The results below come from ``make -f tb/bench.mk bench`` on the RTL in the
+tree, with ``+period_ns=0.909``. The sign-off command ``signoff run
+signoff/angolar_isu.toml --only design,bench`` gives the same verdicts. Its
+design group passes and its bench group fails on ``park`` alone.
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +291,8 @@ On the RTL in the tree when this plan was written:
      - Figure or first failure
    * - ``workload``
      - pass
-     - 0.9995 rows a cycle in the lowest partition
+     - 0.9995 rows a cycle in the lowest partition, longest ``op_ready``
+       stall with room 9 cycles
    * - ``pop_every``
      - pass
      - 0.3333 rows a cycle
@@ -263,23 +300,23 @@ On the RTL in the tree when this plan was written:
      - pass
      -
    * - ``reset``
-     - fail
-     - ``op_ready``, ``wb<p>_ready``, ``opnd<p>_valid`` and ``mem_req_valid``
-       stay active for two cycles after ``rst_n`` falls, and
-       ``s_axi_arready`` for up to four
+     - pass
+     -
    * - ``tap_reset``
-     - fail
-     - the same outputs active at the start of reset
+     - pass
+     -
    * - ``axi``
-     - fail
-     - the same outputs active at the start of reset
+     - pass
+     -
    * - ``bist``
      - pass
-     - 664 cycles for March C- on all 150 SRAMs
+     - 664 cycles for March C- on all 150 SRAMs, start accepted 10 cycles
+       after a release and 24 cycles after a park, refused 8 cycles after
+       a park
    * - ``park``
      - fail
-     - a compliant source gets 11 ops into one parked warp, ``op_ready``
-       falls and an op for another warp never issues (finding R2)
+     - ``op_ready`` falls for a source that follows the ``op_space`` rule
+       (see below)
    * - ``backpressure``
      - pass
      -
@@ -287,11 +324,54 @@ On the RTL in the tree when this plan was written:
      - pass
      -
    * - ``credits``
-     - fail
-     - the same outputs active at the start of reset
+     - pass
+     -
    * - ``tap``
      - pass
      -
+
+In ``park`` the source sends 16 single-warp ops to warp 3 of partition 1
+while that warp is parked. With ``+keep_going`` the run reports:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 4680 (4258.345 ns): op_ready fell for a source that follows the op_space rule (op_valid 1, op_space ffffffffffff)
+   BENCH FAIL cycle 4686 (4263.805 ns): op_ready fell for a source that follows the op_space rule (op_valid 0, op_space fffffffff7ff)
+   [4732] parked warp took 10 ops before op_space fell
+
+The ops are accepted in cycles 4674 to 4679, one a cycle. ``op_ready`` is
+low in cycles 4680 and 4681 while the seventh op is presented and
+``op_space[11]`` is 1. Four more ops are accepted in cycles 4682 to 4685,
+each presented after a cycle in which ``op_space[11]`` was 1, and the bit
+reads 0 from cycle 4685. ``op_ready`` is then low again in cycles 4686 and
+4687 with no op presented. The warp buffer holds 8 ops, but the port took
+10 for the parked warp. The op for warp 4 that follows is accepted in cycle
+4734 and issues in cycle 4746 once warp 4 is unparked, so the port is not
+blocked for good.
+
+Each of the checks that this plan adds was seen to fail once on a design
+or bench changed outside the tree:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Failure
+   * - ``rst_n`` reaching the design 6 cycles late (``reset``)
+     - transfer accepted in reset cycle 7
+   * - An op presented while BIST runs (``bist``)
+     - ``op_ready`` low for more than 34 cycles while every selected warp
+       has room
+   * - The BIST start 48 cycles after the park (``bist``)
+     - BIST_STAT reads 0x01 where 0x0a (refused) is expected
+   * - The BIST sequencer from before the idle window starts full after a
+     reset (``bist``)
+     - start 10 cycles after the release refused, BIST_STAT 0x08
+   * - The op source deciding on ``op_space`` of the same edge but holding
+     a waiting op after its bit fell (``workload``)
+     - bench error, op presented with ``op_space`` 1f1f1f1f1f1f in both
+       cycles
 
 Not tested
 ----------
@@ -306,10 +386,13 @@ Not tested
 * The exact cycle in which a load return is written into its token (within
   5 cycles). Only its effect on pops is seen at the ports.
 * The exact number of ops that one warp holds, beyond the lower bound of 7
-  that the ``op_space`` rule gives, and the op intake's own rate for
-  broadcast ops. ``op_ready`` is watched only where ops go to one warp,
-  because the interface document does not state how fast a partition takes
-  an op that selects many warps.
+  that the ``op_space`` rule gives. For ops that select many warps only the
+  34-cycle bound on ``op_ready`` is checked, not the intake's rate.
+* The ports in the first seven cycles of a reset, which the interface
+  document leaves undefined.
+* The exact cycle in which BIST evaluates a start. The idle window is
+  checked at 8 cycles after the park write (refused) and 24 cycles after
+  its answer (accepted), not at the 16-cycle edge itself.
 * BIST failures. The SRAM models never fail, so only a passing BIST and the
   fail bits at 0 are checked.
 * The TAP's ``tdo`` timing within a ``tck`` period. ``tdo`` is sampled on

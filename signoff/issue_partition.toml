@@ -53,3 +53,28 @@ input_ns = [0.0, 0.5454]
 output_ns = [0.0, 0.5454]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
+
+# The same shares of the 10 ns shift period
+[[timing.port]]
+name = "opnd_*"
+modes = ["shift"]
+input_ns = [0.0, 3.52]
+output_ns = [0.0, 3.52]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+input_ns = [0.0, 3.52]
+output_ns = [0.0, 3.52]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6

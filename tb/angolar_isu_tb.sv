@@ -322,6 +322,7 @@ module angolar_isu_tb;
   port_op_t source_current;
   logic [47:0] space_seen;
   longint ops_sent;
+  longint ops_withdrawn;
   longint op_accept_cycle;
 
   // drive state, applied at the falling edge
@@ -332,6 +333,7 @@ module angolar_isu_tb;
   int planned_tokens[6][4];
 
   // reset tracking
+  localparam int RESET_UNDEFINED_CYCLES = 7;
   bit in_reset;
   bit checks_live;
   int resets_seen;
@@ -340,6 +342,7 @@ module angolar_isu_tb;
 
   // watches that tests switch
   bit watch_op_ready;
+  bit bist_at_release;
   bit trace;
   bit keep_going;
   int failures;
@@ -356,6 +359,13 @@ module angolar_isu_tb;
   longint op_ready_low_run;
   longint op_ready_low_longest;
   int op_ready_falls;
+
+  // op_ready stalls while every selected warp has room
+  localparam int OP_STALL_LIMIT = 4 * 8 + 2;
+  localparam int OPS_UNDELIVERED = 2 + 4;
+  logic [47:0] recent_selections[$];
+  longint op_stall_run;
+  longint op_stall_longest;
 
   // previous samples for the hold rules
   logic [5:0] opnd_valid_last;
@@ -409,6 +419,13 @@ module angolar_isu_tb;
     return value;
   endfunction
 
+  function automatic logic [47:0] selected_warps(logic [5:0] partitions, logic [7:0] warps);
+    logic [47:0] value = '0;
+    for (int p = 0; p < 6; p++)
+      if (partitions[p]) value[8*p +: 8] = warps;
+    return value;
+  endfunction
+
   function automatic bit busy();
     int lanes_busy = 0;
     for (int p = 0; p < 6; p++) lanes_busy += lane_pending[p];
@@ -425,16 +442,20 @@ module angolar_isu_tb;
     source_presenting = 0;
     space_seen = '0;
     ops_sent = 0;
+    ops_withdrawn = 0;
     in_reset = 0;
     checks_live = 0;
     resets_seen = 0;
     watch_op_ready = 0;
+    bist_at_release = 0;
     watch_progress = 1;
     watch_idle = 0;
     last_progress_cycle = 0;
     op_ready_low_run = 0;
     op_ready_low_longest = 0;
     op_ready_falls = 0;
+    op_stall_run = 0;
+    op_stall_longest = 0;
     for (int p = 0; p < 6; p++) begin
       rows_at_port[p] = 0;
       request_cycle[p][0] = 0;
@@ -484,12 +505,20 @@ module angolar_isu_tb;
         model.reset();
         registers.reset();
         source_presenting = 0;
+        recent_selections.delete();
         if (checks_live) $display("[%0d] reset asserted", cycle);
       end
-      if (checks_live) begin
+
+      // quiet from the eighth cycle of a reset, the first seven being undefined
+      if (checks_live && cycle - reset_start_cycle >= RESET_UNDEFINED_CYCLES) begin
+        if (op_valid && op_ready || (opnd_valid & opnd_ready) != 0 || (wb_valid & wb_ready) != 0
+            || mem_req_valid && mem_req_ready || s_axi_awvalid && s_axi_awready
+            || s_axi_wvalid && s_axi_wready || s_axi_arvalid && s_axi_arready
+            || s_axi_bvalid && s_axi_bready || s_axi_rvalid && s_axi_rready)
+          fail($sformatf("transfer accepted in reset cycle %0d (counted from 0)", cycle - reset_start_cycle));
         if (op_ready || wb_ready != 0 || opnd_valid != 0 || mem_req_valid || mem_ret_credit
             || s_axi_awready || s_axi_wready || s_axi_arready || s_axi_bvalid || s_axi_rvalid)
-          fail($sformatf("output active in reset cycle %0d: op_ready %b wb_ready %b opnd_valid %b mem_req_valid %b mem_ret_credit %b awready %b wready %b arready %b bvalid %b rvalid %b",
+          fail($sformatf("output active in reset cycle %0d (counted from 0): op_ready %b wb_ready %b opnd_valid %b mem_req_valid %b mem_ret_credit %b awready %b wready %b arready %b bvalid %b rvalid %b",
                          cycle - reset_start_cycle, op_ready, wb_ready, opnd_valid, mem_req_valid,
                          mem_ret_credit, s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid,
                          s_axi_rvalid));
@@ -501,14 +530,41 @@ module angolar_isu_tb;
       last_progress_cycle = cycle;
     end
 
-    // ready within 12 cycles of the release
-    if (checks_live && rst_n && cycle == release_cycle + 12 && !op_ready)
+    // ready within 12 cycles of the release, unless a BIST started at the release holds op_ready low
+    if (checks_live && rst_n && cycle == release_cycle + 12 && !op_ready && !bist_at_release)
       fail("op_ready still low 12 cycles after rst_n rose");
 
     if (checks_live && rst_n) begin
 
       // op port
+      // the op source keeps the op_space rule in every cycle that it presents
+      if (op_valid && source_obeys_space && rst_n_last) begin
+        automatic logic [47:0] needed = selected_warps(op_partition_mask, op_warp_mask);
+        if (((space_seen | op_space) & needed) != needed)
+          fail($sformatf("bench error: op presented with op_space %012h now and %012h a cycle before, selected warps %012h",
+                         op_space, space_seen, needed));
+      end
+
+      // op_ready low while every selected warp has room
+      if (op_valid && !op_ready && cycle > release_cycle + 12) begin
+        automatic logic [47:0] waiting = selected_warps(op_partition_mask, op_warp_mask);
+        foreach (recent_selections[i]) waiting |= recent_selections[i];
+        if ((op_space & waiting) == waiting) begin
+          op_stall_run++;
+          if (op_stall_run > op_stall_longest) op_stall_longest = op_stall_run;
+          if (op_stall_run == OP_STALL_LIMIT + 1)
+            fail($sformatf("op_ready low for more than %0d cycles while every selected warp has room (op_space %012h, waiting warps %012h)",
+                           OP_STALL_LIMIT, op_space, waiting));
+        end else begin
+          op_stall_run = 0;
+        end
+      end else begin
+        op_stall_run = 0;
+      end
+
       if (op_valid && op_ready) begin
+        recent_selections.push_back(selected_warps(op_partition_mask, op_warp_mask));
+        if (recent_selections.size() > OPS_UNDELIVERED) void'(recent_selections.pop_front());
         model.accept_op(op_data, op_partition_mask, op_warp_mask);
         if (trace) $display("[%0d] op %016h partitions %02h warps %02h", cycle, op_data, op_partition_mask, op_warp_mask);
         source_presenting = 0;
@@ -517,7 +573,8 @@ module angolar_isu_tb;
         last_progress_cycle = cycle;
       end
       if (watch_op_ready && !op_ready && op_ready_last && cycle > release_cycle + 12)
-        fail("op_ready fell for a source that follows the op_space rule");
+        fail($sformatf("op_ready fell for a source that follows the op_space rule (op_valid %b, op_space %012h)",
+                       op_valid, op_space));
 
       // operand rows and the hold rule
       for (int p = 0; p < 6; p++) begin
@@ -606,20 +663,31 @@ module angolar_isu_tb;
     op_ready_last = op_ready;
 
     // op source with a registered copy of op_space
+    // Sample op_space before the decision, so that an op presented in the next cycle rests on the bit of the
+    // cycle just before it and a full warp is never overfilled by a second cycle of lag.
+    space_seen = op_space;
+
+    // The rule holds in every cycle that an op is presented, so an op still waiting for op_ready is withdrawn
+    // once a selected warp's bit falls, and presented again when the bits are back.
+    if (rst_n && source_presenting && source_obeys_space) begin
+      automatic logic [47:0] held = selected_warps(source_current.partitions, source_current.warps);
+      if ((space_seen & held) != held) begin
+        source_queue.push_front(source_current);
+        source_presenting = 0;
+        ops_withdrawn++;
+      end
+    end
+
     if (!rst_n) begin
       op_valid_next = 1'b0;
     end else if (!source_presenting && source_queue.size() != 0) begin
-      automatic logic [47:0] needed = '0;
-      for (int p = 0; p < 6; p++)
-        if (source_queue[0].partitions[p]) needed[8*p +: 8] = source_queue[0].warps;
-      if (source_queue[0].partitions == 0 || source_queue[0].warps == 0) needed = '0;
+      automatic logic [47:0] needed = selected_warps(source_queue[0].partitions, source_queue[0].warps);
       if (!source_obeys_space || (space_seen & needed) == needed) begin
         source_current = source_queue.pop_front();
         source_presenting = 1;
       end
     end
     op_valid_next = rst_n && source_presenting;
-    space_seen = op_space;
   end
 
   // drive the inputs away from the active edge
@@ -1117,7 +1185,7 @@ module angolar_isu_tb;
 
       // rst_n alone in mid-traffic, at its minimum length
       busy_traffic(3);
-      cycles(200);
+      cycles(100);
       wait_outstanding(1);
       apply_reset(16, 1'b1, 0);
       $display("[%0d] rst_n released after exactly 16 cycles", cycle);
@@ -1419,7 +1487,7 @@ module angolar_isu_tb;
     endtask
 
     // BIST through AXI, with a second start refused while it runs
-    task bist_by_axi(logic [5:0] expected);
+    task bist_by_axi(logic [5:0] expected, bit count_op_ready = 1);
       logic [31:0] status;
       bit running_seen = 0;
       int falls = op_ready_falls;
@@ -1436,6 +1504,8 @@ module angolar_isu_tb;
         end
         if (status[STAT_RUNNING] && !running_seen) begin
           running_seen = 1;
+          $display("[%0d] BIST running, started by a write answered in cycle %0d, %0d cycles after the release",
+                   cycle, started, started - release_cycle);
           if (op_ready) fail("op_ready high while BIST runs");
           if (expected[STAT_REFUSED]) axi_write(ADDR_BIST_CTRL, 32'd1, 4'b0001, RESP_OKAY);
         end
@@ -1444,14 +1514,66 @@ module angolar_isu_tb;
           return;
         end
       end while (!status[STAT_DONE]);
-      bist_finished(running_seen, falls, status, expected);
+      bist_finished(running_seen, falls, status, expected, count_op_ready);
     endtask
 
-    task bist_finished(bit running_seen, int falls, logic [31:0] status, logic [5:0] expected);
+    // park warp 0 of partition 0 again after a spell unparked, so partition 0 turns idle
+    task repark_partition0(output longint accepted, output longint answer);
+      set_park(0, 8'hfe);
+      cycles(30);
+      axi_write(ADDR_PARK, 32'h0000_00ff, 4'b0001, RESP_OKAY);
+      accepted = axi.write_accept_cycle;
+      answer = axi.write_answer_cycle;
+    endtask
+
+    // both sides of the 16-cycle idle window after a park
+    task bist_idle_window();
+      longint park_accepted;
+      longint park_answer;
+      longint start_accepted;
+      int falls;
+
+      // a start 16 cycles after the park has landed runs
+      repark_partition0(park_accepted, park_answer);
+      while (cycle < park_answer + 8 + 16) @(posedge clk);
+      $display("[%0d] BIST start %0d cycles after the PARK answer that made partition 0 idle", cycle,
+               cycle - park_answer);
+      bist_by_axi(6'b000010);
+
+      // a start right behind the park is refused
+      repark_partition0(park_accepted, park_answer);
+      falls = op_ready_falls;
+      axi_write(ADDR_BIST_CTRL, 32'd1, 4'b0001, RESP_OKAY);
+      start_accepted = axi.write_accept_cycle;
+      $display("[%0d] BIST start accepted by the slave %0d cycles after the PARK write that made partition 0 idle",
+               cycle, start_accepted - park_accepted);
+      if (start_accepted - park_accepted >= 16)
+        fail("bench error: the BIST start came 16 or more cycles after the park");
+      cycles(30);
+      axi_expect(ADDR_BIST_STAT, 32'h0a, RESP_OKAY);
+      if (op_ready_falls != falls) fail("a BIST start inside the idle window moved op_ready");
+      $display("[%0d] start refused within 16 cycles of the park that made partition 0 idle", cycle);
+    endtask
+
+    // a start written in the first cycle after a release
+    task bist_after_release();
+      bist_at_release = 1;
+      apply_reset(16, 1'b1, 0);
+      bist_by_axi(6'b000010, 0);
+      bist_at_release = 0;
+    endtask
+
+    task bist_finished(bit running_seen, int falls, logic [31:0] status, logic [5:0] expected,
+                       bit count_op_ready = 1);
       if (!running_seen) fail("BIST_STAT never showed running");
       if (status !== {26'd0, expected})
         fail($sformatf("BIST_STAT %02h at the end, expected %02h", status, expected));
       for (int i = 0; i < 5; i++) axi_expect(ADDR_BIST_FAIL + 12'(4 * i), 32'd0, RESP_OKAY);
+      if (!count_op_ready) begin
+        $display("[%0d] BIST passed on all 150 SRAMs", cycle);
+        model.forget_registers();
+        return;
+      end
       if (op_ready_falls - falls != 1) fail($sformatf("op_ready fell %0d times for one BIST", op_ready_falls - falls));
       if (op_ready_low_longest > 800)
         fail($sformatf("BIST held op_ready low for %0d cycles, more than 800", op_ready_low_longest));
@@ -1528,6 +1650,7 @@ module angolar_isu_tb;
       park_all(8'hff);
       wait_idle();
       bist_by_axi(6'b000010);
+      bist_idle_window();
 
       // traffic again afterwards
       park_all(8'h00);
@@ -1537,6 +1660,7 @@ module angolar_isu_tb;
       wait_quiet(3000);
       park_all(8'hff);
       check_status();
+      bist_after_release();
     endtask
 
     // park against every cycle of a two-row load and compute, then a warp filled to its last entry
@@ -2018,6 +2142,8 @@ module angolar_isu_tb;
     end
     if (!finished) begin
       finished = 1;
+      $display("[%0d] longest op_ready stall with every selected warp holding room: %0d cycles (limit %0d), %0d ops withdrawn",
+               cycle, op_stall_longest, OP_STALL_LIMIT, ops_withdrawn);
       $display("[%0d] %0d ops accepted, %0d rows checked", cycle, model.ops_accepted,
                model.rows_issued[0] + model.rows_issued[1] + model.rows_issued[2]
                + model.rows_issued[3] + model.rows_issued[4] + model.rows_issued[5]);

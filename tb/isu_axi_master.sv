@@ -119,8 +119,8 @@ module isu_axi_master (
       if (data_waiting && rst_n && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} !== data_held))
         fail("rvalid, rresp or rdata changed before rready took the data");
 
-      // responses
-      if (s_axi_bvalid && s_axi_bready) begin
+      // responses, with those of a reset's first cycles dropped
+      if (s_axi_bvalid && s_axi_bready && rst_n) begin
         if (!(write_active && address_sent && data_sent))
           fail("bvalid with no write accepted");
         write_response = s_axi_bresp;
@@ -130,7 +130,7 @@ module isu_axi_master (
       end
       response_waiting = s_axi_bvalid && !s_axi_bready;
       response_held = s_axi_bresp;
-      if (s_axi_rvalid && s_axi_rready) begin
+      if (s_axi_rvalid && s_axi_rready && rst_n) begin
         if (!(read_active && read_sent))
           fail("rvalid with no read accepted");
         read_data = s_axi_rdata;
@@ -142,12 +142,12 @@ module isu_axi_master (
       data_held = {s_axi_rresp, s_axi_rdata};
 
       // address and data transfers
-      if (s_axi_awvalid && s_axi_awready) begin
+      if (s_axi_awvalid && s_axi_awready && rst_n) begin
         address_sent = 1;
         write_accept_cycle = cycle;
       end
-      if (s_axi_wvalid && s_axi_wready) data_sent = 1;
-      if (s_axi_arvalid && s_axi_arready) begin
+      if (s_axi_wvalid && s_axi_wready && rst_n) data_sent = 1;
+      if (s_axi_arvalid && s_axi_arready && rst_n) begin
         read_sent = 1;
         read_accept_cycle = cycle;
       end
