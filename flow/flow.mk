@@ -36,6 +36,7 @@ define level_rules
 $(1)_DIR := $(BUILD)/$(1)
 $(1)_RTL_FILES ?= $$(RTL_FILES)
 $(1)_SETTINGS := flow/$(1)/settings.tcl constraints/$(1).sdc $(FLOW_COMMON)
+$(1)_LATE := flow/$(1)/tree_route.tcl
 
 # Synthesis
 $$($(1)_DIR)/stamps/synth: $$($(1)_RTL_FILES) constraints/$(1).sdc tools/synth.tcl $$(filter %.lib,$$(wildcard $$($(1)_BLOCKS))) FORCE
@@ -86,28 +87,28 @@ $$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/stamps/detail_place
 	$$(call run_stage,$(1),detail_place)
 
 # Clock tree
-$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_detail_place.odb flow/cts.tcl $$($(1)_SETTINGS) FORCE
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_detail_place.odb flow/cts.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts
 	$$(call run_stage,$(1),cts)
 
 # Global route
-$$($(1)_DIR)/stamps/global_route: $$($(1)_DIR)/7_cts.odb flow/global_route.tcl $$($(1)_SETTINGS) FORCE
+$$($(1)_DIR)/stamps/global_route: $$($(1)_DIR)/7_cts.odb flow/global_route.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/stamps/global_route
 	$$(call run_stage,$(1),global_route)
 
 # Detailed route
-$$($(1)_DIR)/stamps/detail_route: $$($(1)_DIR)/8_global_route.odb flow/detail_route.tcl $$($(1)_SETTINGS) FORCE
+$$($(1)_DIR)/stamps/detail_route: $$($(1)_DIR)/8_global_route.odb flow/detail_route.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/stamps/detail_route
 	$$(call run_stage,$(1),detail_route)
 
 # Final database, GDS and views
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/9_detail_route.odb flow/final.tcl flow/merge_gds.py flow/views.tcl $$($(1)_SETTINGS) FORCE
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/9_detail_route.odb flow/final.tcl flow/merge_gds.py flow/views.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final

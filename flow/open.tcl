@@ -11,6 +11,7 @@ set_thread_count $thread_count
 file mkdir $build_dir/reports
 
 source flow/$level/settings.tcl
+source flow/$level/tree_route.tcl
 
 # Read technology, cells, memories and the partition's abstract at the top
 proc load_libraries {{corner slow}} {

@@ -180,11 +180,13 @@ module isu_operand #(
       cross_issue <= 3'b000;
       cross_bank <= '0;
       cross_token <= 1'b0;
+      cross_memory <= 1'b0;
     end else begin
       cross_valid <= |issue;
       cross_last <= done;
       cross_issue <= issue;
       cross_token <= token_read;
+      cross_memory <= schedule_op[OP_KIND_HI:OP_KIND_LO] == KIND_LOAD || schedule_op[OP_KIND_HI:OP_KIND_LO] == KIND_STORE;
       for (int k = 0; k < 3; k++) begin
         cross_bank[k] <= (issue[k] && is_reg[k]) ? 4'b0001 << bank[k] : 4'b0000;
       end
@@ -216,8 +218,9 @@ module isu_operand #(
     operand[2] = operand[2] | ({(32 * LANES){cross_token}} & token_data);
   end
 
-  // send compute rows to the lanes and memory rows to the request port
-  assign cross_memory = cross_op[OP_KIND_HI:OP_KIND_LO] == KIND_LOAD || cross_op[OP_KIND_HI:OP_KIND_LO] == KIND_STORE;
+  // Send compute rows to the lanes and memory rows to the request port. The
+  // kind is decoded into a free-running flop, because it steers the queues'
+  // slot gate enables and the gated op register launches too late for them.
   assign opnd_write = (cross_valid && !cross_memory) ? cross_issue : 3'b000;
   assign opnd_last = cross_valid && cross_last && !cross_memory;
   assign opnd_meta = {cross_op, cross_warp, cross_row};

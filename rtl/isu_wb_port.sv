@@ -60,13 +60,15 @@ module isu_wb_port #(
     end
   end
 
-  // capture rows on their own gated clocks
+  // Capture rows on their own gated clocks. The write slot is always free
+  // while ready is high, so its gate opens on ready alone and the valid pin
+  // stays out of the enable, whose check sits far up the clock tree.
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic entry_clk;
 
     isu_clock_gate u_entry_gate (
       .clk(clk),
-      .enable(rst | (arrive & write_ptr[i])),
+      .enable(rst | (ready_q & write_ptr[i])),
       .test_enable(test_enable),
       .gated_clk(entry_clk)
     );

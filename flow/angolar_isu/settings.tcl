@@ -34,8 +34,3 @@ set scan_clocks {clk tck}
 set scan_chain_ranges {clk {0 15} tck {16 16}}
 set block_chains 16
 set sync_first_stage_pattern {*.meta$*}
-
-# Clock tree
-set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set hold_margin 5

@@ -36,8 +36,3 @@ set scan_clocks {clk}
 set scan_chain_ranges {clk {0 15}}
 set block_chains 0
 set sync_first_stage_pattern {*.meta$*}
-
-# Clock tree
-set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set hold_margin 5
