@@ -9,7 +9,9 @@ estimate_parasitics -placement
 # Clock wires on M5, whose resistance is a third of the platform's average
 set_wire_rc -clock -layer M5
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -balance_levels
+# Copy the clock gates next to their registers, so that each gate's clock pin
+# comes late in the tree and the enable paths keep most of the cycle
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates
 set_propagated_clock [all_clocks]
 
 # Read the constraints again, so that the port budgets count from the built tree

@@ -8,7 +8,9 @@ open_stage 7_cts
 set_propagated_clock [all_clocks]
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.3
+foreach {layer adjustment} $routing_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing

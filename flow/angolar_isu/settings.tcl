@@ -27,7 +27,7 @@ set bump_size 16.0
 # Placement
 set unbuffered_ports {opnd* wb*}
 set place_density 0.6
-set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL*}
+set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* HB*}
 
 # Scan
 set scan_clocks {clk tck}

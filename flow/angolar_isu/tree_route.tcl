@@ -4,3 +4,7 @@
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
+
+# Global route
+# Pin access takes tracks on M2 and M3, so only those keep a large reserve
+set routing_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}

@@ -29,7 +29,7 @@ set supply_pin_layer M6
 # Placement
 set unbuffered_ports {}
 set place_density 0.55
-set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL*}
+set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* HB*}
 
 # Scan
 set scan_clocks {clk}
