@@ -38,5 +38,17 @@ placed-all: issue_partition-place issue_partition-check angolar_isu-place angola
 early-%: %-place
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/6_detail_place.def --out $(SIGNOFF_OUT)/$*-early
 
+# Build both levels to GDS, run both whole sign-off runs, then every own check on the final layouts
+signoff:
+	$(MAKE) issue_partition-final
+	$(MAKE) angolar_isu-final
+	$(MAKE) power-liberty $(POWER_DIR)/bump_pads.toml
+	mkdir -p $(SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/issue_partition.toml -j $(THREADS) --out $(SIGNOFF_OUT)/issue_partition \
+	  2>&1 | tee $(SIGNOFF_OUT)/issue_partition.log
+	$(SIGNOFF) run signoff/angolar_isu.toml -j $(THREADS) --out $(SIGNOFF_OUT)/angolar_isu \
+	  2>&1 | tee $(SIGNOFF_OUT)/angolar_isu.log
+	env MAKE="$(MAKE)" bash scripts/signoff_verdict.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
+
 ci: lock check-lanes function-issue_partition function-angolar_isu placed-all
 	@echo "ci: every check passed"

@@ -24,20 +24,31 @@ Target                     Check
 ``check-idle-power``       idle against full-load standard-cell power
 ``check-figures``          SLVT share, utilization, channels and clock
 ``check-flat-timing``      setup and hold across the hierarchy
+``check-ir-margin``        static drop of both levels at 1.25 times the power
 ``equivalence-LEVEL``      last netlist of ``LEVEL`` against the RTL
 ``own-checks``             all of the above
 ``own-checks-bad-inputs``  each check on a bad input, which it must fail
+``power-liberty``          SRAM Liberty without power, for the power runs
 ========================== ===================================================
 
 Every simulation and layout session runs on ``THREADS`` threads (4 unless
 you set it). The netlist of a level comes from its latest layout, found by
 ``scripts/latest_database.sh``. It walks the stages in order and stops at the
 first one that is older than the stage before it, so a database left over
-from an earlier run of the flow is never taken. The netlist is written by
+from an earlier run of the flow is never taken. Once a level is through the
+final stage, the check takes the final netlist ``build/LEVEL/final/LEVEL.v``
+as the flow wrote it. Before that, the netlist is written by
 ``scripts/write_netlist.tcl`` into the check's folder, with a note of the
 database that it came from beside it. Where a check needs the netlist at the
 latest stage from synthesis on, ``1_synth.v`` stands in until a floorplan
 exists.
+
+Set ``FINAL=1`` to insist on the final layouts, as ``make signoff`` does. A
+check then fails when a level has no final database, or when its final
+netlist is missing or older than that database, and it never falls back to an
+earlier stage. The power and figure checks read the final SPEF beside a final
+database, and fail without it. They estimate the wires from the placement
+only before routing.
 
 Netlist simulations use the four-state simulator through
 ``tools/simulate.sh``. It starts every register from X and turns the cells'
@@ -45,6 +56,94 @@ timing blocks off. The cell models are the PDK's RVT Verilog models,
 copied at run time by ``scripts/cell_models.sh`` once for each threshold,
 since the PDK models RVT alone and the LVT and SLVT cells have the same
 functions. The SRAMs use the behavioural models in ``models/``.
+
+Sign-off chain
+--------------
+
+``make signoff`` takes a clean checkout to a verdict. It runs the steps below
+in order, and stops only where a layout or an input of the power runs cannot
+be built.
+
+=== ================================================ ===========================================
+#   Step                                             Output
+=== ================================================ ===========================================
+1   ``make issue_partition-final``, with the         ``build/issue_partition/final/``,
+    partition's views written one corner a session   ``build/issue_partition/views/``
+2   ``make angolar_isu-final``                       ``build/angolar_isu/final/``
+3   SRAM Liberty without power, and the bump pads    ``build/power/liberty/``,
+                                                     ``build/power/bump_pads.toml``
+4   ``signoff run signoff/issue_partition.toml``     ``build/signoff-runs/issue_partition/``
+5   ``signoff run signoff/angolar_isu.toml``         ``build/signoff-runs/angolar_isu/``
+6   every target of ``own-checks`` with ``FINAL=1``  ``build/signoff-runs/own/TARGET.log``,
+                                                     reports under ``build/checks/``
+=== ================================================ ===========================================
+
+Each sign-off run is whole and has its own output folder, with
+``report.json`` in it and the printed run in ``build/signoff-runs/LEVEL.log``.
+The top's configuration takes the partition's power and verdict from
+``build/signoff-runs/issue_partition/report.json``, so the partition always
+runs first. ``scripts/signoff_verdict.sh`` then reads both verdicts, runs each
+own check and prints one line for each, followed by the chain's verdict.
+
+======== ===================================================================
+Verdict  When
+======== ===================================================================
+PASS     both runs say SIGNOFF PASS and every own check passes
+OPEN     the runs say PASS or OPEN, and every own check that fails has a
+         row ``own:TARGET`` in ``signoff/pending``
+FAIL     anything else, including a missing report (exit 1)
+======== ===================================================================
+
+Only PASS is signed off. An open own check must be mended and its row
+removed, just as for the sign-off command's own items.
+
+Power and drop
+--------------
+
+The sign-off command measures power on the final netlist over the window of
+the testbench's ``+test=workload`` run between its ``workload_start_ns`` and
+``workload_end_ns`` figures, which begins after reset. Each SRAM counts
+exactly its specified power (1.6 mW for a 64x256 and 0.9 mW for a 64x64),
+which the locked limits add as ``macro_mw``.
+
+The kit's SRAM Liberty files carry placeholder clock energy (1.345 pJ an
+edge) and leakage, which would count on top of that. ``make power-liberty``
+runs ``scripts/sram_power_liberty.sh``, which writes copies of both files
+into ``build/power/liberty/`` with every ``internal_power`` group removed and
+the leakage set to 0. It then times both SRAMs in OpenSTA at full input
+activity, once with the kit's files and once with the copies, and fails
+unless the kit's files show power and the copies none. The copies keep every
+pin and timing table. Both configurations name them as the SRAMs' ``lib`` for
+every corner, since the sign-off command has no key for a Liberty file that
+only its power runs read. Timing is therefore read from the copies too, which
+changes no delay.
+
+The top is fed at its bumps rather than over all its top straps.
+``scripts/bump_pads.py`` reads the feed points that the top's power grid
+stage writes into ``build/angolar_isu/bumps.toml`` and spreads them over a
+16 um pad on each bump, one point a micron along both M9 straps of the
+bump's own rail. The top's configuration includes the result,
+``build/power/bump_pads.toml``, so every sign-off run of the top needs it.
+``make function-angolar_isu`` and ``make early-angolar_isu`` build it first,
+which takes the top's flow up to its power grid.
+The partition is fed over its M6 supply pins, as the sign-off command does
+by default.
+
+The sign-off command runs the workload on the final netlist in its own
+simulator, which is slow at this size. On the global-routed partition it had
+reached 140 ns of the run's 3 us after seven minutes, and neither level gave
+a verdict within the 40 minute limit. Both configurations therefore set
+``patience = 4``, which raises every limit of the sign-off command fourfold.
+
+The sign-off command judges the drop of each level against its limit
+(``ir_drop_pct``, 0.5% for the partition and 1.9% for the top). The two add,
+because the top's run ends at the partition's supply pins. The total must
+stay within 3% at 1.25 times the workload's power. The sign-off command
+cannot scale the power, so ``check-ir-margin`` (``scripts/ir_margin.py``)
+adds the worst ``ir_drop_pct`` figure of both reports and multiplies it by
+1.25. A static drop is linear in the load currents, which makes the scaled
+figure exact for the same activity. The check fails above 3%, and when
+either report or its figure is missing.
 
 Scan shift
 ----------
@@ -117,7 +216,8 @@ no fail. The second uses ``tests/cases/fakeram7_64x256_stuck.sv``, a model
 of the same name whose read bit 0 is stuck at 1 in every 64x256 SRAM of the
 partition named by ``+stuck_partition`` (2 in ``check-bist-netlist``). BIST
 must then flag exactly SRAMs ``25p`` to ``25p + 15`` of that partition and
-no other. Until the top is placed, the top netlist is ``1_synth.v``.
+no other. The netlists are the final ones once both levels are through the
+final stage, and ``1_synth.v`` stands in for a level before its floorplan.
 
 Idle power
 ----------
@@ -127,8 +227,8 @@ Idle power
 second top that dumps the nets of the top module and of ``u_partition0``.
 ``scripts/idle_power.tcl`` then reads each level's database at the typical
 corner (at the slow corner for both levels while the partition has no
-typical view), estimates its wires from the placement and takes the activity of the
-window between the ``FIGURE`` lines that each run prints
+typical view), reads the final SPEF or, before routing, estimates the wires
+from the placement, and takes the activity of the window between the ``FIGURE`` lines that each run prints
 (``workload_start_ns`` to ``workload_end_ns``, ``idle_start_ns`` to
 ``idle_end_ns``). Standard-cell power is the sum of the sequential,
 combinational and clock groups, without the SRAMs. The cluster's figure is
@@ -160,8 +260,9 @@ skew across flops and macros    with a clock tree            reported
 
 Logic cells leave out taps, fillers and decaps, and utilization counts
 cells, taps and macros over the core. Clock insertion is the latest
-arrival at each flop and macro clock pin with the wires estimated from the
-placement, and skew is the spread of those arrivals. The planned row
+arrival at each flop and macro clock pin, with the final SPEF on a final
+database and wires estimated from the placement before that, and skew is the
+spread of those arrivals. The planned row
 channel is 8.64 um.
 
 Flat timing
@@ -203,4 +304,11 @@ BIST and TAP             a stuck bit in partition 2 that the bench does not
                          expect
 equivalence              the first ``AND2x2`` of the partition turned into an
                          ``OR2x2``
+SRAM Liberty             the kit's own files, which still hold power
+bump pads                ``tests/cases/bumps_unpaired.toml``, a VDD strap with
+                         no second strap beside it
+drop at 1.25 times       ``tests/cases/ir_*_report.json``, drops of 0.6% and
+                         1.9% that add up to 3.1% at the raised power
+final layouts            ``FINAL=1`` on a build folder that holds only a
+                         synthesized top
 ======================== =====================================================

@@ -154,15 +154,15 @@ module issue_partition #(
 
   logic opnd_taken;
   logic opnd_pending;
-  logic [OPND_DEPTH:0] opnd_held;
-  logic [OPND_DEPTH:0][OPND_META-1:0] opnd_held_meta;
+  logic [OPND_DEPTH-1:0] opnd_held;
+  logic [OPND_DEPTH-1:0][OPND_META-1:0] opnd_held_meta;
   logic [2:0][ROW_BITS-1:0] opnd_rows;
   logic [OPND_META-1:0] opnd_out_meta;
 
   logic mreq_taken;
   logic mreq_pending;
-  logic [MREQ_DEPTH:0] mreq_held;
-  logic [MREQ_DEPTH:0][MREQ_META-1:0] mreq_held_meta;
+  logic [MREQ_DEPTH-1:0] mreq_held;
+  logic [MREQ_DEPTH-1:0][MREQ_META-1:0] mreq_held_meta;
   logic [1:0][ROW_BITS-1:0] mreq_rows;
   logic [MREQ_META-1:0] mreq_out_meta;
 
@@ -449,12 +449,12 @@ module issue_partition #(
     if (mreq_valid) begin
       flight[mreq_out_meta[LANES+9:LANES+7]] = 1'b1;
     end
-    for (int i = 0; i <= OPND_DEPTH; i++) begin
+    for (int i = 0; i < OPND_DEPTH; i++) begin
       if (opnd_held[i]) begin
         flight[opnd_held_meta[i][3:1]] = 1'b1;
       end
     end
-    for (int i = 0; i <= MREQ_DEPTH; i++) begin
+    for (int i = 0; i < MREQ_DEPTH; i++) begin
       if (mreq_held[i]) begin
         flight[mreq_held_meta[i][LANES+9:LANES+7]] = 1'b1;
       end

@@ -16,7 +16,7 @@ module isu_port_queue #(
   input logic write_last,
   input logic [META_BITS-1:0] write_meta,
 
-  // port side
+  // port side, driven from the output register
   output logic out_valid,
   input logic out_ready,
   output logic [SLOTS-1:0][SLOT_BITS-1:0] out_data,
@@ -25,40 +25,39 @@ module isu_port_queue #(
   // occupancy
   output logic taken,
   output logic pending,
-  output logic [DEPTH:0] held,
-  output logic [DEPTH:0][META_BITS-1:0] held_meta
+  output logic [DEPTH-1:0] held,
+  output logic [DEPTH-1:0][META_BITS-1:0] held_meta
 );
-
-  localparam int unsigned ENTRIES = DEPTH + 1;
 
   logic valid_q;
   logic load;
-  logic [ENTRIES-1:0] read_ptr;
-  logic [ENTRIES-1:0] write_ptr;
-  logic [ENTRIES-1:0] shown_ptr;
-  logic [ENTRIES-1:0][SLOTS-1:0][SLOT_BITS-1:0] entry_data;
-  logic [ENTRIES-1:0][META_BITS-1:0] entry_meta;
+  logic out_clk;
+  logic [DEPTH-1:0] read_ptr;
+  logic [DEPTH-1:0] write_ptr;
+  logic [DEPTH-1:0][SLOTS-1:0][SLOT_BITS-1:0] entry_data;
+  logic [DEPTH-1:0][META_BITS-1:0] entry_meta;
+  logic [SLOTS-1:0][SLOT_BITS-1:0] head_data;
+  logic [META_BITS-1:0] head_meta;
 
-  function automatic logic [ENTRIES-1:0] advance(logic [ENTRIES-1:0] pointer);
-    for (int i = 0; i < ENTRIES; i++) begin
-      advance[(i + 1) % ENTRIES] = pointer[i];
+  function automatic logic [DEPTH-1:0] advance(logic [DEPTH-1:0] pointer);
+    for (int i = 0; i < DEPTH; i++) begin
+      advance[(i + 1) % DEPTH] = pointer[i];
     end
   endfunction
 
-  // The row on the port stays in its entry, and the port selects it by a
-  // pointer, so ready reaches the pointers and never the wide row. The extra
-  // entry stands in for an output register and keeps the port's timing of
-  // valid exactly that of one.
+  // Ready reaches the output register's hold path and a few pointer flops,
+  // so the pins are driven straight from flops.
   assign taken = valid_q & out_ready;
   assign load = (held != '0) && (!valid_q || out_ready);
   assign out_valid = valid_q;
 
+  // select the oldest complete row
   always_comb begin
-    out_data = '0;
-    out_meta = '0;
-    for (int i = 0; i < ENTRIES; i++) begin
-      out_data = out_data | ({(SLOTS * SLOT_BITS){shown_ptr[i]}} & entry_data[i]);
-      out_meta = out_meta | ({META_BITS{shown_ptr[i]}} & entry_meta[i]);
+    head_data = '0;
+    head_meta = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | ({(SLOTS * SLOT_BITS){read_ptr[i]}} & entry_data[i]);
+      head_meta = head_meta | ({META_BITS{read_ptr[i]}} & entry_meta[i]);
     end
   end
 
@@ -66,15 +65,13 @@ module isu_port_queue #(
   always_ff @(posedge clk) begin
     if (rst) begin
       valid_q <= 1'b0;
-      read_ptr <= ENTRIES'(1);
-      write_ptr <= ENTRIES'(1);
-      shown_ptr <= ENTRIES'(1);
+      read_ptr <= DEPTH'(1);
+      write_ptr <= DEPTH'(1);
       held <= '0;
     end else begin
       valid_q <= load || (valid_q && !out_ready);
       if (load) begin
         read_ptr <= advance(read_ptr);
-        shown_ptr <= read_ptr;
       end
       if (write_last) begin
         write_ptr <= advance(write_ptr);
@@ -86,8 +83,26 @@ module isu_port_queue #(
   assign pending = valid_q | (held != '0);
   assign held_meta = entry_meta;
 
+  // load the output register
+  // The gate opens on queue state alone and out_ready selects the hold path,
+  // because a gate enable from the pin was clocked far ahead of the mean
+  // register arrival that the pin's budget counts from.
+  isu_clock_gate u_out_gate (
+    .clk(clk),
+    .enable(rst | (held != '0)),
+    .test_enable(test_enable),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (load) begin
+      out_data <= head_data;
+      out_meta <= head_meta;
+    end
+  end
+
   // store entries on their own gated clocks
-  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic meta_clk;
     logic [META_BITS-1:0] meta;
 

@@ -1,17 +1,36 @@
 # Own checks beside the sign-off command
 
 CHECKS_DIR = $(BUILD)/checks
-CHECKS_ENV = env BUILD=$(BUILD) THREADS=$(THREADS) PLACE_AND_ROUTE="$(PLACE_AND_ROUTE)"
+POWER_DIR = $(BUILD)/power
+
+# With FINAL=1 every check takes the final layouts, and fails where one is missing
+FINAL ?= 0
+CHECKS_ENV = env BUILD=$(BUILD) THREADS=$(THREADS) FINAL=$(FINAL) PLACE_AND_ROUTE="$(PLACE_AND_ROUTE)"
 
 include tools/equivalence.mk
 
 .PHONY: own-checks own-checks-bad-inputs check-scan check-reset-x check-bist-netlist \
 	check-idle-power check-figures check-flat-timing check-scan-issue_partition check-scan-angolar_isu \
-	check-reset-x-issue_partition check-reset-x-angolar_isu
+	check-reset-x-issue_partition check-reset-x-angolar_isu check-ir-margin power-liberty
 
-own-checks: check-scan check-reset-x check-bist-netlist check-idle-power check-figures check-flat-timing \
-	equivalence-issue_partition equivalence-angolar_isu
+OWN_CHECKS = check-scan check-reset-x check-bist-netlist check-idle-power check-figures check-flat-timing \
+	check-ir-margin equivalence-issue_partition equivalence-angolar_isu
+
+own-checks: $(OWN_CHECKS)
 	@echo "own-checks: every check passed"
+
+# SRAM Liberty without power, for the power and drop runs
+power-liberty:
+	$(CHECKS_ENV) bash scripts/sram_power_liberty.sh $(POWER_DIR)/liberty
+
+# Bump pads of the top, which its sign-off configuration includes
+$(POWER_DIR)/bump_pads.toml: $(BUILD)/angolar_isu/3_pdn.odb scripts/bump_pads.py
+	python3 scripts/bump_pads.py $(BUILD)/angolar_isu/bumps.toml $@
+
+# Give the sign-off runs of the command line what their configurations read
+function-angolar_isu: $(POWER_DIR)/bump_pads.toml
+early-angolar_isu: $(POWER_DIR)/bump_pads.toml power-liberty
+early-issue_partition: power-liberty
 
 # Scan shift
 check-scan: check-scan-issue_partition check-scan-angolar_isu
@@ -73,6 +92,10 @@ check-flat-timing:
 	    | grep '^flat:'; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
 
+# Drop at 1.25 times the workload's power
+check-ir-margin:
+	python3 scripts/ir_margin.py $(SIGNOFF_OUT)/issue_partition/report.json $(SIGNOFF_OUT)/angolar_isu/report.json
+
 # Bad inputs
 # Each check must fail on its bad input for the reason that the input carries, so a crash does not count.
 own-checks-bad-inputs: equivalence-bad-input
@@ -88,4 +111,18 @@ own-checks-bad-inputs: equivalence-bad-input
 	! $(CHECKS_ENV) bash scripts/bist_netlist.sh $(CHECKS_DIR)/bad/bist --stuck-unexpected 2 \
 	  $(CHECKS_DIR)/bad/netlist.v $(CHECKS_DIR)/bad/partition.v > $(CHECKS_DIR)/bad/bist.log 2>&1
 	grep 'run done, 16 SRAMs flagged, 0 expected' $(CHECKS_DIR)/bad/bist.log
+	! $(CHECKS_ENV) bash scripts/sram_power_liberty.sh --check $(FLOW_HOME)/platforms/asap7/lib/NLDM $(CHECKS_DIR)/bad/liberty \
+	  > $(CHECKS_DIR)/bad/liberty.log 2>&1
+	grep -E 'fakeram7_64x256 has [1-9][0-9]* internal power groups' $(CHECKS_DIR)/bad/liberty.log
+	! python3 scripts/bump_pads.py tests/cases/bumps_unpaired.toml $(CHECKS_DIR)/bad/bump_pads.toml \
+	  > $(CHECKS_DIR)/bad/bump_pads.log 2>&1
+	grep 'lie on no bump' $(CHECKS_DIR)/bad/bump_pads.log
+	! python3 scripts/ir_margin.py tests/cases/ir_partition_report.json tests/cases/ir_top_report.json \
+	  > $(CHECKS_DIR)/bad/ir_margin.log 2>&1
+	grep 'times that power.*FAIL' $(CHECKS_DIR)/bad/ir_margin.log
+	mkdir -p $(CHECKS_DIR)/bad/unrouted/angolar_isu
+	touch $(CHECKS_DIR)/bad/unrouted/angolar_isu/1_synth.v
+	! $(CHECKS_ENV) FINAL=1 BUILD=$(CHECKS_DIR)/bad/unrouted bash scripts/level_netlist.sh angolar_isu 1_synth \
+	  $(CHECKS_DIR)/bad/unrouted/netlist.v > $(CHECKS_DIR)/bad/final.log 2>&1
+	grep 'final layout of angolar_isu is asked for' $(CHECKS_DIR)/bad/final.log
 	@echo "own-checks-bad-inputs: every check failed on its bad input"

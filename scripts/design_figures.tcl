@@ -114,7 +114,18 @@ if {$tree_nets == 0} {
   puts "figures: no clock tree in this database, clock figures left out"
 } else {
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  set spef [file dirname $database]/$level.spef
+  if {[string match */final/final.odb $database]} {
+    if {![file exists $spef]} {
+      puts "figures: FAIL, the final layout $database has no SPEF beside it"
+      exit 1
+    }
+    read_spef $spef
+    puts "figures: clock wires from $spef"
+  } else {
+    estimate_parasitics -placement
+    puts "figures: clock wires estimated from the placement"
+  }
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     foreach kind {flops macros} {

@@ -14,7 +14,19 @@ read_constraints
 if {[llength [get_nets -quiet clknet_*]] > 0} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+
+# Read the extracted parasitics of a final layout, else estimate them from the placement
+set spef [file dirname $database]/$level.spef
+if {[string match */final/final.odb $database]} {
+  if {![file exists $spef]} {
+    puts "power: FAIL, the final layout $database has no SPEF beside it"
+    exit 1
+  }
+  read_spef $spef
+  puts "power: parasitics from $spef"
+} else {
+  estimate_parasitics -placement
+}
 
 # Read the window's activity
 # The window is given in the dump's own steps, picoseconds.

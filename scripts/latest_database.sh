@@ -33,4 +33,10 @@ if [ -z "$latest" ]; then
   echo "layout: FAIL, $level has no layout from $first_stage on in $build/$level" >&2
   exit 1
 fi
+
+# Insist on the final layout when asked
+if [ "${FINAL:-0}" = 1 ] && [ "$latest" != "$build/$level/final/final.odb" ]; then
+  echo "layout: FAIL, the final layout of $level is asked for, and the latest in $build/$level is $latest" >&2
+  exit 1
+fi
 echo "$latest"

@@ -8,9 +8,16 @@ first_stage=$2
 netlist=$3
 latest=$(bash scripts/latest_database.sh "$level" "$first_stage")
 
-# Write the netlist
+# Take the final netlist, or write one from the latest layout
 mkdir -p "$(dirname "$netlist")"
-if [[ $latest == *.v ]]; then
+final_netlist=$(dirname "$latest")/$level.v
+if [[ $latest == */final/final.odb ]]; then
+  if [ ! -s "$final_netlist" ] || [ "$final_netlist" -ot "$latest" ]; then
+    echo "netlist: FAIL, the final netlist $final_netlist is missing or older than $latest"
+    exit 1
+  fi
+  cp "$final_netlist" "$netlist"
+elif [[ $latest == *.v ]]; then
   cp "$latest" "$netlist"
 else
   DATABASE=$latest NETLIST=$netlist $PLACE_AND_ROUTE scripts/write_netlist.tcl > "$netlist.log" 2>&1 \

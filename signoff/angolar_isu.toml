@@ -1,25 +1,38 @@
-include = "signoff/angolar_isu.limits.toml"
+# The bump pads' feed points come from scripts/bump_pads.py, which reads the bumps of the power grid stage
+include = ["signoff/angolar_isu.limits.toml", "build/power/bump_pads.toml"]
 design = "design.json"
+
+# The workload on the placed top gave no verdict within the sign-off simulator's 40 minute limit,
+# so every limit is raised fourfold.
+patience = 4
 
 [files]
 synth = "build/angolar_isu/1_synth.v"
 def = "build/angolar_isu/final/angolar_isu.def"
 gds = "build/angolar_isu/final/angolar_isu.gds"
 
+# Power over the workload's steady window, after reset
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 [[macro]]
 name = "issue_partition"
 lef = "build/issue_partition/views/issue_partition.lef"
 gds = "build/issue_partition/final/issue_partition.gds"
 lib = { slow = "build/issue_partition/views/issue_partition_slow.lib", typical = "build/issue_partition/views/issue_partition_typical.lib", fast = "build/issue_partition/views/issue_partition_fast.lib" }
-report = "build/signoff/issue_partition/report.json"
+report = "build/signoff-runs/issue_partition/report.json"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = { slow = "build/power/liberty/fakeram7_64x256.lib", typical = "build/power/liberty/fakeram7_64x256.lib", fast = "build/power/liberty/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = { slow = "build/power/liberty/fakeregfile_64x64.lib", typical = "build/power/liberty/fakeregfile_64x64.lib", fast = "build/power/liberty/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"

@@ -1,18 +1,32 @@
 include = "signoff/issue_partition.limits.toml"
 design = "designs/issue_partition.json"
 
+# The workload on six partition netlists reached 140 ns but not 492 ns of its 3 us in seven minutes
+# of the sign-off simulator, and gave no verdict within 40, so every limit is raised fourfold.
+patience = 4
+
 [files]
 synth = "build/issue_partition/1_synth.v"
 def = "build/issue_partition/final/issue_partition.def"
 gds = "build/issue_partition/final/issue_partition.gds"
 
+# Power over the workload's steady window, after reset
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# The SRAMs' power is the limits' macro_mw alone. These copies of the kit's views, written by
+# scripts/sram_power_liberty.sh, keep its timing and drop its placeholder energy and leakage.
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = { slow = "build/power/liberty/fakeram7_64x256.lib", typical = "build/power/liberty/fakeram7_64x256.lib", fast = "build/power/liberty/fakeram7_64x256.lib" }
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
+lib = { slow = "build/power/liberty/fakeregfile_64x64.lib", typical = "build/power/liberty/fakeregfile_64x64.lib", fast = "build/power/liberty/fakeregfile_64x64.lib" }
 
 [[mode]]
 name = "func"
