@@ -8,10 +8,10 @@ open_stage 8_global_route
 set_propagated_clock [all_clocks]
 
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $build_dir/reports/9_route_drc.rpt -verbose 1
+  -output_drc $build_dir/reports/9_route_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
 
 # Fill the rows after routing
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 

@@ -3,7 +3,7 @@
 source flow/open.tcl
 
 set ::clock_tree_built 1
-open_stage 9_detail_route
+open_stage 10_eco
 set_propagated_clock [all_clocks]
 set final_dir $build_dir/final
 file mkdir $final_dir

@@ -107,8 +107,15 @@ $$($(1)_DIR)/stamps/detail_route: $$($(1)_DIR)/8_global_route.odb flow/detail_ro
 $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/stamps/detail_route
 	$$(call run_stage,$(1),detail_route)
 
+# Timing ECO on the routed database
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_detail_route.odb flow/eco.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+	$$(stamp)
+
+$$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/stamps/eco
+	$$(call run_stage,$(1),eco)
+
 # Final database, GDS and views
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/9_detail_route.odb flow/final.tcl flow/merge_gds.py flow/views.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/10_eco.odb flow/final.tcl flow/merge_gds.py flow/views.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
@@ -129,7 +136,7 @@ $$($(1)_DIR)/check_floorplan.rpt: $$($(1)_DIR)/6_detail_place.odb scripts/check_
 $$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/6_detail_place.odb flow/picture.tcl
 	env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) STAGE=6_detail_place $$(LAYOUT_VIEWER) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-final $(1)-check $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-picture
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
@@ -137,6 +144,7 @@ $(1)-place: $$($(1)_DIR)/6_detail_place.odb
 $(1)-cts: $$($(1)_DIR)/7_cts.odb
 $(1)-groute: $$($(1)_DIR)/8_global_route.odb
 $(1)-route: $$($(1)_DIR)/9_detail_route.odb
+$(1)-eco: $$($(1)_DIR)/10_eco.odb
 $(1)-final: $$($(1)_DIR)/final/$(1).gds
 $(1)-check: $$($(1)_DIR)/check_floorplan.rpt
 $(1)-picture: $$($(1)_DIR)/$(1)_placed.png

@@ -6,11 +6,14 @@ set corner $::env(CORNER)
 set view_dir $build_dir/views
 file mkdir $view_dir
 
-# The latest database, routed if it exists
+# The latest database that a stage wrote
 set stage 6_detail_place
-foreach later {9_detail_route final/final} {
-  if {[file exists $build_dir/$later.odb]} {
+set newest [file mtime $build_dir/$stage.odb]
+foreach later {7_cts 8_global_route 9_detail_route 10_eco final/final} {
+  set file $build_dir/$later.odb
+  if {[file exists $file] && [file mtime $file] >= $newest} {
     set stage $later
+    set newest [file mtime $file]
   }
 }
 
@@ -26,9 +29,16 @@ foreach line [split $text \n] {
 }
 close $views_sdc
 
+# Port budgets follow the tree once it is built
+if {$stage ne "6_detail_place"} {
+  set ::clock_tree_built 1
+}
 open_stage $stage $corner $view_dir/${level}_views.sdc
 if {$stage eq "6_detail_place"} {
   estimate_parasitics -placement
+} elseif {$stage in {7_cts 8_global_route}} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics [expr {$stage eq "7_cts" ? "-placement" : "-global_routing"}]
 } else {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules

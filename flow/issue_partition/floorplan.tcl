@@ -151,15 +151,19 @@ if {$op_buffer ne ""} {
 # West lanes (bits 0 to 255 of each 512-bit word) leave beside the bank array, east lanes in the bands
 # above and below it. Control pins of the operand and writeback ports stay beside the array.
 set beside {}
+set handshake {}
 set north_band {}
 set south_band {}
+set memory {}
 set inner {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {![string match opnd_* $name] && ![string match wb_* $name]} {
+  if {[string match mreq_* $name]} {
+    lappend memory $name
+  } elseif {![string match opnd_* $name] && ![string match wb_* $name]} {
     lappend inner $name
   } elseif {[regexp {_data\[(\d+)\]$} $name -> bit] && ($bit % 512) >= 256} {
     if {($bit % 512) / 32 < 12} {
@@ -167,14 +171,25 @@ foreach bterm [$block getBTerms] {
     } else {
       lappend south_band $name
     }
+  } elseif {[regexp {^(opnd|wb)_(valid|ready|warp|reg|row)} $name]} {
+    lappend handshake $name
   } else {
     lappend beside $name
   }
 }
+
+# Handshakes at the middle of the outer edge, and the memory request port in one block of the
+# inner edge, so that each ready pin reaches the hold muxes of its output register over the
+# shortest span
+set middle [expr {($array_bottom + $array_top) / 2.0}]
+set_io_pin_constraint -pin_names $handshake -region [format "left:%.3f-%.3f" [expr {$middle - 2.0}] [expr {$middle + 2.0}]]
 set_io_pin_constraint -pin_names $beside -region [format "left:%.3f-%.3f" $array_bottom $array_top]
 set_io_pin_constraint -pin_names $north_band -region [format "left:%.3f-%.3f" $array_top $height]
 set_io_pin_constraint -pin_names $south_band -region [format "left:0-%.3f" $array_bottom]
+set_io_pin_constraint -pin_names $memory -region [format "right:%.3f-%.3f" [expr {$height / 2.0 - $memory_pin_span / 2.0}] [expr {$height / 2.0 + $memory_pin_span / 2.0}]]
 set_io_pin_constraint -pin_names $inner -region "right:*"
+# Lengthen the pin shapes, so the router finds a via place on each beside its neighbours
+set_pin_length -hor_length $pin_length -ver_length $pin_length
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
-puts [format "floorplan: %d pins beside the array, %d in the north band, %d in the south band, %d inner" \
-  [llength $beside] [llength $north_band] [llength $south_band] [llength $inner]]
+puts [format "floorplan: %d pins beside the array, %d handshake, %d in the north band, %d in the south band, %d memory, %d inner" \
+  [llength $beside] [llength $handshake] [llength $north_band] [llength $south_band] [llength $memory] [llength $inner]]
