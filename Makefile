@@ -30,7 +30,7 @@ lock:
 	$(SIGNOFF) lock
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$*-function
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/$*-function
 
 # Place both levels and hold them to the floorplan and the sign-off constraints
 placed-all: issue_partition-place issue_partition-check angolar_isu-place angolar_isu-check
@@ -50,5 +50,5 @@ signoff:
 	  2>&1 | tee $(SIGNOFF_OUT)/angolar_isu.log
 	env MAKE="$(MAKE)" bash scripts/signoff_verdict.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
 
-ci: lock check-lanes function-issue_partition function-angolar_isu placed-all
+ci: lock check-lanes function-issue_partition function-angolar_isu placed-all early-issue_partition early-angolar_isu
 	@echo "ci: every check passed"

@@ -52,6 +52,12 @@ The models around the cluster behave as the interface document requires:
   that is still waiting for ``op_ready`` is withdrawn when one of its bits
   falls and presented again once the bits are back. The bench fails with a
   bench error if the source ever presents an op against the rule.
+* Where a run watches ``op_ready`` for a fall, the source also keeps the
+  intake rate of every partition that an op selects. It presents an op only
+  if at most three ops for that partition were accepted in the six cycles
+  before, and only once the intake has had one cycle for each warp that the
+  previous op for that partition selected. The bench fails with a bench
+  error if an op is accepted faster than that.
 * The lanes accept rows with a ready pattern (a percentage), compute a result
   for every op with ``dst_en`` from the row they received, and return each
   row after a fixed or random latency, in order or in any order.
@@ -88,8 +94,14 @@ The bench checks:
   follows its row 0 with no other row of the partition between them,
 * every memory request (write bit, address and data rows, mask, tag, slot),
   and that the two requests of one op leave in row order,
+* that any six requests in a row come from six partitions while the memory
+  port is fully loaded (``pop_every``),
+* that no warp issues while it is parked, and that a field which an op does
+  not use (a disabled source, ``src2_sel`` 3, ``dst`` without ``dst_en``)
+  never makes it wait for a write,
 * that a valid row or request holds while its ready is low,
-* ``ISSUED<p>`` and ``BUSY<p>`` whenever the traffic has drained,
+* ``ISSUED<p>`` and ``BUSY<p>`` whenever the traffic has drained, and
+  ``BUSY<p>`` while a load waits for its return,
 * every register's reset value and read and write behaviour, BIST results,
   IDCODE and the TAP's register lengths,
 * that AXI outputs change only on ``clk_axi`` edges,
@@ -99,6 +111,8 @@ The bench checks:
   checked),
 * ``op_ready`` within 12 cycles of every release, except where a BIST start
   written at the release holds it low,
+* that ``op_ready`` never falls for a source that keeps both the
+  ``op_space`` rule and the intake rate (``park``),
 * that ``op_ready`` is never low for more than 34 cycles in a row while an
   op is presented and every warp that it or the last six accepted ops
   select has its ``op_space`` bit set,
@@ -148,7 +162,8 @@ Runs
      - Sustained workload, R1, R3
    * - ``pop_every``
      - The same with a pop in every compute op.
-     - Rate at most 4 rows in 12 cycles and at least 80% of it.
+     - Rate at most 4 rows in 12 cycles and at least 80% of it. Any six
+       requests in a row in the window come from six partitions.
      - R4
    * - ``idle``
      - Traffic, then every warp parked for 1,000 cycles, then one warp of
@@ -158,7 +173,8 @@ Runs
      - Idle power window, R5
    * - ``reset``
      - ``rst_n`` for exactly 16 cycles in mid-traffic with loads and
-       writebacks outstanding, an op and an AXI write and read from the
+       writebacks outstanding and requests held back by the L1 for 30
+       cycles, an op and an AXI write and read from the
        first cycle after the release, traffic again, then ``rst_n`` and
        ``trst_n`` together.
      - Outputs low in reset, the transfers accepted within 12 cycles and
@@ -188,14 +204,16 @@ Runs
        BIST_STATUS through the TAP, IDCODE.
      - Memory BIST, R5
    * - ``park``
-     - A park written at 28 successive offsets against a compute op, a load,
-       a popping compute op and a store of one warp. Then a parked warp
-       filled by a source that follows the ``op_space`` rule, and one that
-       does not.
-     - No half-issued instruction, no new op after the park has landed, all
-       ops complete after unpark with the right data. ``op_ready`` stays
-       high for the compliant source and an op for another warp still
-       issues. ``op_ready`` falls for the other source.
+     - An op for all 48 warps while every warp is parked. A park written at
+       28 successive offsets against a compute op, a load, a popping compute
+       op and a store of one warp. Then a parked warp filled by a source
+       that keeps the ``op_space`` rule and the intake rate (four ops in
+       seven cycles), and by one that ignores ``op_space``.
+     - Nothing issues while parked. No half-issued instruction, no new op
+       after the park has landed, all ops complete after unpark with the
+       right data. ``op_ready`` never falls for the compliant source and an
+       op for another warp still issues. ``op_ready`` falls for the other
+       source.
      - R6, R2
    * - ``backpressure``
      - Random programs on all partitions with random ready patterns on the
@@ -205,12 +223,18 @@ Runs
      - Operands, memory requests
    * - ``hazards``
      - Random programs over four registers with three-source ops,
-       same-bank sources, stores, pops and loads on all queues. Then a write
-       to bank 0 behind two warps that read it every cycle, and a load that
+       same-bank sources, stores, pops and loads on all queues. All 32
+       registers of every warp written and read. An op whose unused fields
+       name a register with a write pending, with a lane latency of 150.
+       A load from warp 7 alone in each of the 32 token slots, with an L1
+       latency of 300. Then a write to
+       bank 0 behind two warps that read it every cycle, and a load that
        waits for the credit of a pop.
-     - Read-after-write and write-after-write order, the write issues
-       within 24 cycles of its writeback, a ninth load waits, and the freed
-       credit arrives at most 3 cycles after the pop.
+     - Read-after-write and write-after-write order, the op with unused
+       fields issues before the writebacks return, ``BUSY<p>`` reads 0x180
+       while each load waits, the write issues within 24 cycles of its
+       writeback, a ninth load waits, and the freed credit arrives at most
+       3 cycles after the pop.
      - Issue, writeback age limit, credits
    * - ``credits``
      - Loads and pops of one queue from the release on with one-cycle
@@ -221,9 +245,13 @@ Runs
        reset.
      - Protocol model counterexamples 1 and 2
    * - ``tap``
-     - TAP instructions and resets without BIST.
+     - TAP instructions and resets without BIST. IR and DR scans that stop
+       in Pause-IR and Pause-DR halfway, and scans that go from Capture
+       straight to Exit1.
      - IR capture 0001, IDCODE and its length, bypass for every other code,
-       Test-Logic-Reset by ``tms``, BIST_STATUS length 156.
+       Test-Logic-Reset by ``tms``, BIST_STATUS length 156. A paused scan
+       keeps its bits, and an IR updated straight from Capture-IR holds
+       0001 and acts as bypass.
      - Test access port
 
 Readings of the interface document
@@ -237,10 +265,14 @@ The eighth cycle after ``rst_n`` falls is taken as the eighth rising edge of
 ``clk`` at which ``rst_n`` is low, so the first seven edges are left
 unchecked.
 
-``op_ready`` is held to stay high for a source that follows the
-``op_space`` rule where ops select a single warp, because one op a cycle
-then matches the intake's rate of one warp a cycle. For ops that select many
-warps, ``op_ready`` may fall, and the bench bounds how long. When
+``op_ready`` is held to stay high for a source that keeps both the
+``op_space`` rule and the intake rate of the Op port section. The source
+reads the rate as a limit in every window, not only on average, so it never
+sends more than the document allows: at most four ops for one partition in
+any seven cycles, and an op for a partition only once the intake has had
+one cycle for each warp that the previous op for it selected. A source that
+keeps only the ``op_space`` rule may see ``op_ready`` fall, and the bench
+bounds how long. When
 ``op_ready`` is low the input buffer is full and the intake of some
 partition holds four ops. That intake frees an entry at the latest when it
 has written all four, which takes at most 4 x 8 = 32 cycles while every
@@ -277,10 +309,9 @@ in the same way.
 Results
 -------
 
-The results below come from ``make -f tb/bench.mk bench`` on the RTL in the
-tree, with ``+period_ns=0.909``. The sign-off command ``signoff run
-signoff/angolar_isu.toml --only design,bench`` gives the same verdicts. Its
-design group passes and its bench group fails on ``park`` alone.
+The run results below come from ``make -f tb/bench.mk bench`` on the RTL in
+the tree, with ``+period_ns=0.909``. All twelve runs pass, in 9 to 12
+seconds together in Verilator after a build of about 50 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +319,14 @@ design group passes and its bench group fails on ``park`` alone.
 
    * - Run
      - Result
-     - Figure or first failure
+     - Figure
    * - ``workload``
      - pass
      - 0.9995 rows a cycle in the lowest partition, longest ``op_ready``
        stall with room 9 cycles
    * - ``pop_every``
      - pass
-     - 0.3333 rows a cycle
+     - 0.3333 rows a cycle, requests in strict round robin
    * - ``idle``
      - pass
      -
@@ -314,9 +345,10 @@ design group passes and its bench group fails on ``park`` alone.
        after a release and 24 cycles after a park, refused 8 cycles after
        a park
    * - ``park``
-     - fail
-     - ``op_ready`` falls for a source that follows the ``op_space`` rule
-       (see below)
+     - pass
+     - 10 ops taken by the parked warp before ``op_space`` fell,
+       ``op_ready`` fell after 12 ops for the source that ignores
+       ``op_space``
    * - ``backpressure``
      - pass
      -
@@ -330,27 +362,142 @@ design group passes and its bench group fails on ``park`` alone.
      - pass
      -
 
-In ``park`` the source sends 16 single-warp ops to warp 3 of partition 1
-while that warp is parked. With ``+keep_going`` the run reports:
+``park`` used to fail with ``op_ready fell for a source that follows the
+op_space rule``. Its compliant source sent the ops for warp 3 of partition 1
+one a cycle, which the intake rate of the Op port section does not allow for
+long (four ops in seven cycles for ops that select one warp). The input
+buffer filled after six ops and ``op_ready`` was low for two cycles, as the
+document says it may be. The source now keeps the rate as well, and the
+strict check that ``op_ready`` never falls for it stays. The ops are now
+accepted four in a row with three-cycle gaps:
 
 .. code-block:: text
 
-   BENCH FAIL cycle 4680 (4258.345 ns): op_ready fell for a source that follows the op_space rule (op_valid 1, op_space ffffffffffff)
-   BENCH FAIL cycle 4686 (4263.805 ns): op_ready fell for a source that follows the op_space rule (op_valid 0, op_space fffffffff7ff)
-   [4732] parked warp took 10 ops before op_space fell
+   before: ops accepted in cycles 4674 to 4679, op_ready low in 4680 and 4681
+   after:  ops accepted in cycles 4914-4917, 4921-4924, 4928-4929, op_ready high
 
-The ops are accepted in cycles 4674 to 4679, one a cycle. ``op_ready`` is
-low in cycles 4680 and 4681 while the seventh op is presented and
-``op_space[11]`` is 1. Four more ops are accepted in cycles 4682 to 4685,
-each presented after a cycle in which ``op_space[11]`` was 1, and the bit
-reads 0 from cycle 4685. ``op_ready`` is then low again in cycles 4686 and
-4687 with no op presented. The warp buffer holds 8 ops, but the port took
-10 for the parked warp. The op for warp 4 that follows is accepted in cycle
-4734 and issues in cycle 4746 once warp 4 is unparked, so the port is not
-blocked for good.
+Coverage and mutants are measured with the sign-off command at both levels,
+for example:
 
-Each of the checks that this plan adds was seen to fail once on a design
-or bench changed outside the tree:
+.. code-block:: sh
+
+   signoff run signoff/angolar_isu.toml --only design,bench,coverage --out build/verif2/cov_top
+   signoff run signoff/angolar_isu.toml --only design,bench,mutants --out build/verif2/mut_top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``angolar_isu``
+     - 99.6% (912 of 916)
+     - 99.6% (445 of 447)
+     - 24 of 30
+     - 18 of 20
+   * - ``issue_partition``
+     - 99.1% (459 of 463)
+     - 99.0% (197 of 199)
+     - 26 of 30
+     - 16 of 20
+
+The bars are 90% of lines and branches, 26 of 30 mutants over all modules
+and 14 of 20 in control logic. No line or branch is excluded. Every bar is
+met except the top level's mutants over all modules, which falls two short.
+The mutants check took 630 seconds at the top level and 290 seconds for the
+partition, with both running at once, and each coverage check about 140
+seconds.
+
+The lines and branches left uncovered are the BIST mismatch branches of the
+SRAM wrappers (``isu_sram_64x256``, ``isu_regfile_64x64``), which only a
+failing SRAM reaches. The SRAM models never fail.
+
+The surviving mutants are listed below with the reason that no run catches
+them. Those marked "by hand" were also put into a copy of the RTL outside
+the tree, where every run still passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Level
+     - Mutant
+     - Why no run catches it
+   * - partition
+     - ``isu_sram_64x256``: ``bist_active`` inverted in the clear of
+       ``bist_fail``
+     - The fail bit is never set while the SRAMs pass, so a missing clear is
+       not seen. Only a failing SRAM shows it.
+   * - partition
+     - ``isu_regfile``: bank 1 left out of ``pending``
+     - The term only keeps the partition's root clock gate open. A queued
+       write leaves its bank in the next cycle without reads, and with reads
+       some warp is issuing, which holds the gate open anyway.
+   * - partition
+     - ``isu_regfile_64x64``: BIST data register stuck at 0
+     - BIST writes and expects the same value, so it passes. The contents
+       after BIST are undefined.
+   * - partition
+     - ``isu_sram_64x256``: chip enable stuck at 1
+     - Extra macro reads whose data nothing uses. Writes still need the write
+       enable. Power only.
+   * - partition, control
+     - ``isu_port_queue``: ``held != '0`` stuck at 1 in ``pending``
+     - Keeps the root clock gate open. Power only.
+   * - partition, control
+     - ``isu_sram_64x256``: chip enable stuck at 1 during BIST
+     - Extra reads during BIST, which still passes. Power only.
+   * - partition, control
+     - ``isu_bank``: ``waited != AGE_LIMIT`` inverted
+     - The write still issues within the 24 cycles that ``hazards`` allows
+       after its writeback. A bound closer to the 8-cycle age limit needs
+       pipeline delays that the interface document does not give.
+   * - partition, control
+     - ``isu_select``: warp 0 clock gate enable stuck at 1
+     - Power only.
+   * - top
+     - ``isu_op_distributor``: bit 1 of ``space`` stuck at 0 in ``space != 8``
+     - The counter never exceeds 8, and clearing bit 1 of any value up to 8
+       never gives 8, so ``pending`` cannot change. The proof from zeros did
+       not finish.
+   * - top
+     - ``isu_regfile_64x64``: BIST data register inverted
+     - BIST writes and expects the same inverted value, so it passes. The
+       contents after BIST are undefined.
+   * - top
+     - ``isu_operand``: reset term of an entry's clock gate enable stuck at 0
+     - The entry is read only while its held bit is set, and the reset clears
+       the held bits.
+   * - top
+     - ``isu_req_relay``: reset of the relay lost
+     - By hand, every run passed, also with stores held back at the L1 when
+       ``rst_n`` fell. Most likely the arbiter behind it drains the relay
+       during the 16-cycle reset, which was not traced.
+   * - top
+     - ``isu_wb_port``: ``remain != 2'b11`` inverted in ``ready_q``
+     - ``wb<p>_ready`` would rise with both entries held only after the head
+       row was blocked for three cycles in a row. A full bank queue takes its
+       bank within two cycles, so this was not reached, also with a burst of
+       writebacks into a bank read in every cycle (tried by hand).
+   * - top
+     - ``isu_req_merge2``: round-robin pointer updated on stall cycles
+       instead of drains
+     - By hand, the six-in-six order in ``pop_every`` still held. An input
+       refills only every second cycle, so the two inputs alternate anyway.
+   * - top, control
+     - ``isu_bank``: entry 0 never ages
+     - As for the partition's age-limit mutant.
+   * - top, control
+     - ``isu_operand``: ``blocked`` ignored for the third source
+     - Needs a three-source op whose third source reads a bank in the cycle
+       in which a full write queue takes it. The random programs did not
+       reach it.
+
+Each of these checks was seen to fail once on a design or bench changed
+outside the tree:
 
 .. list-table::
    :header-rows: 1
@@ -366,12 +513,27 @@ or bench changed outside the tree:
    * - The BIST start 48 cycles after the park (``bist``)
      - BIST_STAT reads 0x01 where 0x0a (refused) is expected
    * - The BIST sequencer from before the idle window starts full after a
-     reset (``bist``)
+       reset (``bist``)
      - start 10 cycles after the release refused, BIST_STAT 0x08
    * - The op source deciding on ``op_space`` of the same edge but holding
-     a waiting op after its bit fell (``workload``)
+       a waiting op after its bit fell (``workload``)
      - bench error, op presented with ``op_space`` 1f1f1f1f1f1f in both
        cycles
+   * - The compliant source without its rate limit (``park``)
+     - bench error, op for partitions 02 warps 08 accepted faster than the
+       intake rate allows
+   * - The two-partition request merge with a fixed priority instead of
+       round robin (``pop_every``)
+     - partition 1 got two of six requests in a row under full load
+   * - A load of warp 7 left out of the busy bits (``hazards``)
+     - BUSY0 reads 0x100 where 0x180 is expected
+   * - Mutant: park bit of warp 1 stuck at 0 (``park``)
+     - caught in the partition's mutants check
+   * - Mutant: register 30 of warp 1 always pending (``hazards``)
+     - caught in the partition's mutants check
+   * - Mutant: ``src2_sel`` 3 taken as a register source in the hazard
+       check (``hazards``)
+     - caught in the partition's mutants check
 
 Not tested
 ----------
@@ -386,8 +548,9 @@ Not tested
 * The exact cycle in which a load return is written into its token (within
   5 cycles). Only its effect on pops is seen at the ports.
 * The exact number of ops that one warp holds, beyond the lower bound of 7
-  that the ``op_space`` rule gives. For ops that select many warps only the
-  34-cycle bound on ``op_ready`` is checked, not the intake's rate.
+  that the ``op_space`` rule gives. ``op_ready`` is held high only for a
+  source that keeps the intake rate with single-warp ops. For faster
+  sources only the 34-cycle bound is checked.
 * The ports in the first seven cycles of a reset, which the interface
   document leaves undefined.
 * The exact cycle in which BIST evaluates a start. The idle window is
@@ -397,5 +560,6 @@ Not tested
   fail bits at 0 are checked.
 * The TAP's ``tdo`` timing within a ``tck`` period. ``tdo`` is sampled on
   the rising edge of ``tck`` only.
-* ``BUSY<p>`` while traffic is moving. It is checked only when the traffic
-  has drained.
+* ``BUSY<p>`` while traffic is moving, apart from the one load that waits
+  for its return in ``hazards``. Otherwise it is checked only when the
+  traffic has drained.

@@ -325,6 +325,13 @@ module angolar_isu_tb;
   longint ops_withdrawn;
   longint op_accept_cycle;
 
+  // intake rate of each partition, kept by the compliant source
+  localparam int INTAKE_OPS = 4;
+  localparam int INTAKE_WINDOW = 7;
+  bit source_keeps_rate;
+  longint intake_accepts[6][INTAKE_OPS];
+  longint intake_free_cycle[6];
+
   // drive state, applied at the falling edge
   logic rst_n_next;
   logic op_valid_next;
@@ -366,6 +373,11 @@ module angolar_isu_tb;
   logic [47:0] recent_selections[$];
   longint op_stall_run;
   longint op_stall_longest;
+
+  // round robin of the memory port under full load
+  bit watch_round_robin;
+  int request_history[6];
+  int requests_in_order;
 
   // previous samples for the hold rules
   logic [5:0] opnd_valid_last;
@@ -426,6 +438,16 @@ module angolar_isu_tb;
     return value;
   endfunction
 
+  // an op accepted in cycle at keeps both limits of the intake rate in every selected partition
+  function automatic bit intake_allows(logic [5:0] partitions, logic [7:0] warps, longint at);
+    if (warps == 0) return 1;
+    for (int p = 0; p < 6; p++) begin
+      if (!partitions[p]) continue;
+      if (intake_accepts[p][INTAKE_OPS - 1] > at - INTAKE_WINDOW || at < intake_free_cycle[p]) return 0;
+    end
+    return 1;
+  endfunction
+
   function automatic bit busy();
     int lanes_busy = 0;
     for (int p = 0; p < 6; p++) lanes_busy += lane_pending[p];
@@ -439,7 +461,12 @@ module angolar_isu_tb;
     cycle = 0;
     finished = 0;
     source_obeys_space = 1;
+    source_keeps_rate = 0;
     source_presenting = 0;
+    for (int p = 0; p < 6; p++) begin
+      intake_free_cycle[p] = 0;
+      for (int i = 0; i < INTAKE_OPS; i++) intake_accepts[p][i] = -INTAKE_WINDOW;
+    end
     space_seen = '0;
     ops_sent = 0;
     ops_withdrawn = 0;
@@ -450,6 +477,8 @@ module angolar_isu_tb;
     bist_at_release = 0;
     watch_progress = 1;
     watch_idle = 0;
+    watch_round_robin = 0;
+    requests_in_order = 0;
     last_progress_cycle = 0;
     op_ready_low_run = 0;
     op_ready_low_longest = 0;
@@ -563,6 +592,17 @@ module angolar_isu_tb;
       end
 
       if (op_valid && op_ready) begin
+        if (source_keeps_rate && source_obeys_space && !intake_allows(op_partition_mask, op_warp_mask, cycle))
+          fail($sformatf("bench error: op for partitions %02h warps %02h accepted faster than the intake rate allows",
+                         op_partition_mask, op_warp_mask));
+        if (op_warp_mask != 0)
+          for (int p = 0; p < 6; p++) begin
+            if (!op_partition_mask[p]) continue;
+            for (int i = INTAKE_OPS - 1; i > 0; i--) intake_accepts[p][i] = intake_accepts[p][i - 1];
+            intake_accepts[p][0] = cycle;
+            intake_free_cycle[p] = (intake_free_cycle[p] > cycle ? intake_free_cycle[p] : cycle)
+                                   + $countones(op_warp_mask);
+          end
         recent_selections.push_back(selected_warps(op_partition_mask, op_warp_mask));
         if (recent_selections.size() > OPS_UNDELIVERED) void'(recent_selections.pop_front());
         model.accept_op(op_data, op_partition_mask, op_warp_mask);
@@ -609,6 +649,20 @@ module angolar_isu_tb;
         if (mem_req_tag[8:6] < 6) begin
           request_cycle[mem_req_tag[8:6]][mem_req_tag[0]] = cycle;
           rows_at_port[mem_req_tag[8:6]]++;
+        end
+
+        // six requests in a row under full load come from six partitions
+        if (watch_round_robin) begin
+          for (int i = 5; i > 0; i--) request_history[i] = request_history[i - 1];
+          request_history[0] = int'(mem_req_tag[8:6]);
+          if (++requests_in_order >= 6)
+            for (int i = 0; i < 6; i++)
+              for (int j = i + 1; j < 6; j++)
+                if (request_history[i] == request_history[j])
+                  fail($sformatf("partition %0d got two of six requests in a row under full load (last six %0d %0d %0d %0d %0d %0d)",
+                                 request_history[i], request_history[5], request_history[4],
+                                 request_history[3], request_history[2], request_history[1],
+                                 request_history[0]));
         end
         last_progress_cycle = cycle;
       end
@@ -682,7 +736,9 @@ module angolar_isu_tb;
       op_valid_next = 1'b0;
     end else if (!source_presenting && source_queue.size() != 0) begin
       automatic logic [47:0] needed = selected_warps(source_queue[0].partitions, source_queue[0].warps);
-      if (!source_obeys_space || (space_seen & needed) == needed) begin
+      automatic bit rate_room = !source_keeps_rate
+                                || intake_allows(source_queue[0].partitions, source_queue[0].warps, cycle + 1);
+      if (!source_obeys_space || ((space_seen & needed) == needed && rate_room)) begin
         source_current = source_queue.pop_front();
         source_presenting = 1;
       end
@@ -1065,7 +1121,10 @@ module angolar_isu_tb;
       cycles(600);
       start_cycle = cycle;
       for (int p = 0; p < 6; p++) start_rows[p] = rows_at_port[p];
+      requests_in_order = 0;
+      watch_round_robin = 1;
       cycles(1200);
+      watch_round_robin = 0;
       if (source_queue.size() == 0) fail("bench error: the program ran dry inside the window");
       for (int p = 0; p < 6; p++) begin
         rate = real'(rows_at_port[p] - start_rows[p]) / real'(cycle - start_cycle);
@@ -1183,11 +1242,16 @@ module angolar_isu_tb;
       power_up(1'b0);
       check_reset_state(1'b0);
 
-      // rst_n alone in mid-traffic, at its minimum length
+      // rst_n alone in mid-traffic, at its minimum length, with requests held back by the L1
       busy_traffic(3);
       cycles(100);
       wait_outstanding(1);
+      push(store_op(0, 1, random_mask(), 19'($urandom)), 6'h3f, 8'hff);
+      memory_ready = 0;
+      cycles(40);
+      if (!mem_req_valid) fail("bench error: no memory request waiting when the reset starts");
       apply_reset(16, 1'b1, 0);
+      memory_ready = 100;
       $display("[%0d] rst_n released after exactly 16 cycles", cycle);
 
       // an op and an AXI write and read from the first cycle after the release
@@ -1666,6 +1730,7 @@ module angolar_isu_tb;
     // park against every cycle of a two-row load and compute, then a warp filled to its last entry
     task run_park();
       logic [1:0] response;
+      longint rows_before[6];
       longint answer;
       longint accepted;
       longint sent;
@@ -1678,6 +1743,18 @@ module angolar_isu_tb;
       power_up(1'b0);
       park_all(8'h00);
       init_registers(6'b000011, 8'hff, 8);
+      wait_quiet(1000);
+      park_all(8'hff);
+
+      // every warp parked, so an op for all of them waits
+      for (int p = 0; p < 6; p++) rows_before[p] = rows_at_port[p];
+      push(compute_op(7, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f, 8'hff);
+      cycles(80);
+      for (int p = 0; p < 6; p++)
+        if (rows_at_port[p] != rows_before[p])
+          fail($sformatf("partition %0d issued %0d rows with every warp parked", p,
+                         rows_at_port[p] - rows_before[p]));
+      park_all(8'h00);
       wait_quiet(1000);
       park_all(8'hff);
 
@@ -1708,6 +1785,7 @@ module angolar_isu_tb;
       set_park(0, 8'hff);
 
       // a compliant source fills warp 3 of partition 1 while it is parked
+      source_keeps_rate = 1;
       watch_op_ready = 1;
       sent = ops_sent;
       for (int k = 0; k < 16; k++)
@@ -1737,6 +1815,7 @@ module angolar_isu_tb;
 
       // a source that ignores op_space stops the port
       source_obeys_space = 0;
+      source_keeps_rate = 0;
       watch_op_ready = 0;
       sent = ops_sent;
       for (int k = 0; k < 14; k++)
@@ -1862,6 +1941,46 @@ module angolar_isu_tb;
       set_kind(4, 8'h03);
     endtask
 
+    // fields that an op does not use never make it wait
+    task unused_fields();
+      longint rows_before[6];
+      for (int p = 0; p < 6; p++) begin
+        lane_latency_min[p] = 150;
+        lane_latency_max[p] = 150;
+        lane_reorder[p] = 0;
+        rows_before[p] = rows_at_port[p];
+      end
+      push(compute_op(9, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f, 8'hff);
+      push(make_op(KIND_COMPUTE, 1'b0, 9, 1'b0, 9, 1'b0, 9, 2'd3, 9, 0, random_function()), 6'h3f, 8'hff);
+      cycles(120);
+      for (int p = 0; p < 6; p++)
+        if (rows_at_port[p] - rows_before[p] != 32)
+          fail($sformatf("partition %0d issued %0d of 32 rows before the writebacks, so an op waited on r9 that it does not use",
+                         p, rows_at_port[p] - rows_before[p]));
+      wait_quiet(1000);
+      $display("[%0d] disabled sources, src2_sel 3 and dst without dst_en wait on no write", cycle);
+    endtask
+
+    // BUSY while the load of a lone unparked warp waits for its return, in every slot of every queue
+    task busy_with_load();
+      memory_latency_min = 300;
+      memory_latency_max = 300;
+      park_all(8'h7f);
+      for (int q = 0; q < 4; q++)
+        for (int slot = 0; slot < 8; slot++) begin
+          push(load_op(3, q, random_mask(), 19'($urandom)), 6'h3f, 8'h80);
+          cycles(200);
+          for (int p = 0; p < 6; p++) axi_expect(ADDR_BUSY + 12'(4 * p), 32'h0000_0180, RESP_OKAY);
+          push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b0, 0, 1'b0, 0, SRC2_POP, 0, q, random_function()),
+               6'h3f, 8'h80);
+          wait_quiet(1000);
+        end
+      memory_latency_min = 2;
+      memory_latency_max = 40;
+      park_all(8'h00);
+      $display("[%0d] BUSY shows a load waiting for its return in all 32 token slots", cycle);
+    endtask
+
     task run_hazards();
       for (int p = 0; p < 6; p++) begin
         lane_latency_min[p] = 1;
@@ -1880,6 +1999,14 @@ module angolar_isu_tb;
       read_back_registers(4);
       wait_quiet(30000);
       check_status();
+
+      // every register of every warp written, then read
+      init_registers(6'h3f, 8'hff, 32);
+      read_back_registers(32);
+      wait_quiet(5000);
+
+      unused_fields();
+      busy_with_load();
       write_starvation();
       credit_timing();
       park_all(8'hff);
@@ -1891,6 +2018,7 @@ module angolar_isu_tb;
       logic [3:0] bypass_codes[] = '{IR_EXTEST, IR_SAMPLE, IR_BYPASS, 4'b0011, 4'b0101, 4'b1010,
                                      4'b1110, 4'b0100, 4'b1011};
       logic [255:0] out;
+      logic [3:0] captured;
       power_up(1'b0);
       check_idcode();
 
@@ -1916,6 +2044,23 @@ module angolar_isu_tb;
       tap.reset_by_tms();
       check_idcode();
       $display("[%0d] five tck with tms high select IDCODE", cycle);
+
+      // scans that stop in Pause-IR and Pause-DR halfway keep their bits
+      load_instruction(IR_BYPASS);
+      tap.ir_scan_paused(IR_IDCODE, captured);
+      if (captured !== 4'b0001) fail($sformatf("IR captured %b in a paused scan, expected 0001", captured));
+      tap.dr_scan_paused(36, 16, {252'd0, 4'b0110}, out);
+      if (out[31:0] !== IDCODE_VALUE || out[35:32] !== 4'b0110)
+        fail($sformatf("IDCODE read through Pause-DR gave %09h", out[35:0]));
+      tap.dr_capture_only();
+      check_idcode();
+
+      // an IR scan that shifts nothing updates the captured 0001, which acts as bypass
+      tap.ir_capture_only();
+      tap.dr_scan(8, {248'd0, 8'b1100_1001}, out);
+      if (out[7:0] !== 8'b1001_0010)
+        fail($sformatf("IR updated straight from Capture-IR does not act as bypass: %b", out[7:0]));
+      $display("[%0d] Pause-IR, Pause-DR and scans that skip Shift behave", cycle);
 
       // BIST_STATUS is 156 bits and clear after reset
       load_instruction(IR_BIST_STATUS);

@@ -78,6 +78,72 @@ module isu_tap_driver (
     end
   endtask
 
+  // shift as above, through Pause and Exit2 after the first split bits
+  task automatic shift_paused(input int length, input int split, input logic [255:0] data_in,
+                              output logic [255:0] data_out);
+    logic seen;
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == split - 1 || i == length - 1, data_in[i], seen);
+      data_out[i] = seen;
+      if (i == split - 1) begin
+        repeat (3) step_tms(1'b0);
+        step_tms(1'b1);
+        step_tms(1'b0);
+      end
+    end
+  endtask
+
+  // from Exit1 through Pause and Exit2 to Update, then Run-Test/Idle
+  task automatic pause_then_update();
+    step_tms(1'b0);
+    step_tms(1'b1);
+    step_tms(1'b1);
+    step_tms(1'b0);
+  endtask
+
+  task automatic ir_scan_paused(input logic [3:0] code, output logic [3:0] captured);
+    logic [255:0] out;
+    to_idle();
+    step_tms(1'b1);
+    step_tms(1'b1);
+    step_tms(1'b0);
+    step_tms(1'b0);
+    shift_paused(4, 2, {252'd0, code}, out);
+    captured = out[3:0];
+    pause_then_update();
+  endtask
+
+  task automatic dr_scan_paused(input int length, input int split, input logic [255:0] data_in,
+                                output logic [255:0] data_out);
+    to_idle();
+    step_tms(1'b1);
+    step_tms(1'b0);
+    step_tms(1'b0);
+    shift_paused(length, split, data_in, data_out);
+    pause_then_update();
+  endtask
+
+  // Capture straight to Exit1 and Update, shifting nothing
+  task automatic ir_capture_only();
+    to_idle();
+    step_tms(1'b1);
+    step_tms(1'b1);
+    step_tms(1'b0);
+    step_tms(1'b1);
+    step_tms(1'b1);
+    step_tms(1'b0);
+  endtask
+
+  task automatic dr_capture_only();
+    to_idle();
+    step_tms(1'b1);
+    step_tms(1'b0);
+    step_tms(1'b1);
+    step_tms(1'b1);
+    step_tms(1'b0);
+  endtask
+
   task automatic enter_shift_dr();
     to_idle();
     step_tms(1'b1);
