@@ -2,6 +2,7 @@
 
 source flow/open.tcl
 source flow/save.tcl
+source flow/$level/eco.tcl
 
 set ::clock_tree_built 1
 open_stage 9_detail_route

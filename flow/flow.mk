@@ -108,7 +108,7 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/stamps/detail_route
 	$$(call run_stage,$(1),detail_route)
 
 # Timing ECO on the routed database
-$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_detail_route.odb flow/eco.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_detail_route.odb flow/eco.tcl flow/$(1)/eco.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/stamps/eco
@@ -152,7 +152,9 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-# Views of the partition for the top: the final ones once routed, else those of the placed partition
+# Views of the partition for the top, from its newest stage database, one corner a session
 $(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_slow.lib: $(BUILD)/issue_partition/6_detail_place.odb flow/views.tcl
-	env LEVEL=issue_partition BUILD_DIR=$(BUILD)/issue_partition CORNER=slow $(PLACE_AND_ROUTE) flow/views.tcl \
-	  > $(BUILD)/issue_partition/logs/views_slow.log 2>&1 || { tail -20 $(BUILD)/issue_partition/logs/views_slow.log; exit 1; }
+	for corner in slow typical fast; do \
+	  env LEVEL=issue_partition BUILD_DIR=$(BUILD)/issue_partition CORNER=$$corner $(PLACE_AND_ROUTE) flow/views.tcl \
+	    > $(BUILD)/issue_partition/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/issue_partition/logs/views_$$corner.log; exit 1; }; \
+	done

@@ -14,7 +14,7 @@ set macro_halo 2.16
 set regfile_half_regexp {g_half\[(\d)\]}
 set op_buffer_pattern {*u_op_buffer*}
 set pin_layers {M4 M6}
-set memory_pin_span 90.0
+set memory_pin_span 270.0
 set pin_length 0.4
 
 # Routing layers
