@@ -222,7 +222,10 @@ Writeback
 The lanes return each row of each op with ``dst_en`` exactly once, in any
 order and at any time after they received the operand row with the same warp
 and row, and with ``wb<p>_reg`` equal to the op's ``dst``. ``wb<p>_ready`` is
-driven from a register and may fall at any time. A written row is visible to
+driven from a register and may fall at any time, but never in two cycles in a
+row while the lanes present a row in both, because the port takes one row a
+cycle and a full bank write queue takes its bank as soon as a writeback
+waits. A written row is visible to
 every op of the warp that issues after the write, and the pending bit of that
 row is cleared when the row reaches its bank, so a later op that reads the
 register waits for it. A writeback and an operand read of the same bank in

@@ -95,11 +95,14 @@ The bench checks:
 * every memory request (write bit, address and data rows, mask, tag, slot),
   and that the two requests of one op leave in row order,
 * that any six requests in a row come from six partitions while the memory
-  port is fully loaded (``pop_every``),
+  port is fully loaded, with ``mem_req_ready`` always high and with the L1
+  ready in 60% of cycles at random (``pop_every``),
 * that no warp issues while it is parked, and that a field which an op does
   not use (a disabled source, ``src2_sel`` 3, ``dst`` without ``dst_en``)
   never makes it wait for a write,
 * that a valid row or request holds while its ready is low,
+* that ``wb<p>_ready`` is never low in two cycles in a row while the lanes
+  present a row in both,
 * ``ISSUED<p>`` and ``BUSY<p>`` whenever the traffic has drained, and
   ``BUSY<p>`` while a load waits for its return,
 * every register's reset value and read and write behaviour, BIST results,
@@ -137,7 +140,7 @@ each run and a final count. You can run one case by hand:
    make -f tb/bench.mk build/bench/angolar_isu_tb
    build/bench/angolar_isu_tb +test=hazards +period_ns=0.909
 
-The build takes about 50 seconds and all twelve runs about 8 seconds on RTL.
+The build takes about 50 seconds and all twelve runs about 14 seconds on RTL.
 ``+step=N`` thins the reset sweep of ``tap_reset``, and
 ``+verilator+seed+N`` changes the random programs and ready patterns.
 
@@ -161,9 +164,11 @@ Runs
        cycles, at least 0.99.
      - Sustained workload, R1, R3
    * - ``pop_every``
-     - The same with a pop in every compute op.
+     - The same with a pop in every compute op. After the measured window,
+       1,200 more cycles of the same load with the L1 ready in 60% of
+       cycles at random.
      - Rate at most 4 rows in 12 cycles and at least 80% of it. Any six
-       requests in a row in the window come from six partitions.
+       requests in a row in both windows come from six partitions.
      - R4
    * - ``idle``
      - Traffic, then every warp parked for 1,000 cycles, then one warp of
@@ -229,12 +234,16 @@ Runs
        A load from warp 7 alone in each of the 32 token slots, with an L1
        latency of 300. Then a write to
        bank 0 behind two warps that read it every cycle, and a load that
-       waits for the credit of a pop.
+       waits for the credit of a pop. Last, on every partition, the
+       writebacks of 16 ops of warps 6 and 7, alternating between banks 0
+       and 1, return with a lane latency of 100 while warps 4 and 5 read
+       bank 0 in every row with three-source ops.
      - Read-after-write and write-after-write order, the op with unused
        fields issues before the writebacks return, ``BUSY<p>`` reads 0x180
        while each load waits, the write issues within 24 cycles of its
        writeback, a ninth load waits, and the freed credit arrives at most
-       3 cycles after the pop.
+       3 cycles after the pop. ``wb<p>_ready`` low in no two cycles in a
+       row during the burst.
      - Issue, writeback age limit, credits
    * - ``credits``
      - Loads and pops of one queue from the release on with one-cycle
@@ -257,9 +266,8 @@ Runs
 Readings of the interface document
 ----------------------------------
 
-Three points of the interface document are read as follows. ``BUSY<p>`` is
-expected to read 0x200 after reset, because the idle definition holds then,
-although the register table gives 0x000.
+Two points of the interface document are read as follows, and one rule of it
+needs a note.
 
 The eighth cycle after ``rst_n`` falls is taken as the eighth rising edge of
 ``clk`` at which ``rst_n`` is low, so the first seven edges are left
@@ -282,6 +290,11 @@ cycles. The undelivered ops are among the last six accepted (two in the
 input buffer and four in an intake), so the bound is applied only while
 their warps and those of the presented op all have their ``op_space`` bit
 set.
+
+The Writeback section states that ``wb<p>_ready`` is low in no two cycles in
+a row while the lanes present a row in both, and the bench checks that rule.
+It does not bound single low cycles, which the registered ready needs
+whenever a row has to wait.
 
 Measuring the issue rate
 ------------------------
@@ -310,7 +323,7 @@ Results
 -------
 
 The run results below come from ``make -f tb/bench.mk bench`` on the RTL in
-the tree, with ``+period_ns=0.909``. All twelve runs pass, in 9 to 12
+the tree, with ``+period_ns=0.909``. All twelve runs pass, in 12 to 14
 seconds together in Verilator after a build of about 50 seconds.
 
 .. list-table::
@@ -326,7 +339,8 @@ seconds together in Verilator after a build of about 50 seconds.
        stall with room 9 cycles
    * - ``pop_every``
      - pass
-     - 0.3333 rows a cycle, requests in strict round robin
+     - 0.3333 rows a cycle, requests in strict round robin, also with the
+       L1 stalling
    * - ``idle``
      - pass
      -
@@ -382,7 +396,7 @@ for example:
 .. code-block:: sh
 
    signoff run signoff/angolar_isu.toml --only design,bench,coverage --out build/verif2/cov_top
-   signoff run signoff/angolar_isu.toml --only design,bench,mutants --out build/verif2/mut_top
+   signoff run signoff/angolar_isu.toml --only design,bench,mutants --out build/mutants3/m3
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +410,8 @@ for example:
    * - ``angolar_isu``
      - 99.6% (912 of 916)
      - 99.6% (445 of 447)
-     - 24 of 30
-     - 18 of 20
+     - 26 of 30
+     - 19 of 20
    * - ``issue_partition``
      - 99.1% (459 of 463)
      - 99.0% (197 of 199)
@@ -405,11 +419,36 @@ for example:
      - 16 of 20
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
-and 14 of 20 in control logic. No line or branch is excluded. Every bar is
-met except the top level's mutants over all modules, which falls two short.
-The mutants check took 630 seconds at the top level and 290 seconds for the
-partition, with both running at once, and each coverage check about 140
-seconds.
+and 14 of 20 in control logic. No line or branch is excluded, and every bar
+is met. The top level's mutants check took 607 seconds, the partition's 290
+seconds and each coverage check about 140 seconds. The top level's coverage
+was measured before the stalled window of ``pop_every`` and the writeback
+burst in ``hazards`` were added, which only add stimulus.
+
+At the top level the same draw of mutants was caught as follows before and
+after the stalled window of ``pop_every``, the writeback burst in
+``hazards`` and the ``wb<p>_ready`` check were added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutants at ``angolar_isu``
+     - Before
+     - After
+   * - All modules (bar 26 of 30)
+     - 24 of 30
+     - 26 of 30
+   * - Control logic (bar 14 of 20)
+     - 18 of 20
+     - 19 of 20
+
+The three that are now caught are the round-robin pointer of the row 2
+request merge (``pop_every``), the ``remain != 2'b11`` term of the writeback
+input's ready in partition 5 and the bank block ignored for the third source
+in partition 0 (both ``hazards``). The sign-off run reports the mutants check
+as failed until the pending row for the top level's mutants is removed,
+because nothing fails under it any more.
 
 The lines and branches left uncovered are the BIST mismatch branches of the
 SRAM wrappers (``isu_sram_64x256``, ``isu_regfile_64x64``), which only a
@@ -464,37 +503,29 @@ the tree, where every run still passed.
        never gives 8, so ``pending`` cannot change. The proof from zeros did
        not finish.
    * - top
-     - ``isu_regfile_64x64``: BIST data register inverted
-     - BIST writes and expects the same inverted value, so it passes. The
-       contents after BIST are undefined.
+     - ``isu_regfile_64x64`` of a token queue: BIST data register inverted
+     - The register gives both the data that BIST writes and the value that
+       it expects, so every compare agrees and BIST passes. Only the
+       background left in the macro afterwards changes, and the interface
+       document leaves the token contents after BIST undefined. A pop reads
+       a token only after its load has returned, so no port shows it.
    * - top
      - ``isu_operand``: reset term of an entry's clock gate enable stuck at 0
      - The entry is read only while its held bit is set, and the reset clears
-       the held bits.
+       the held bits. What it holds before its first grant after a reset
+       reaches no port.
    * - top
-     - ``isu_req_relay``: reset of the relay lost
-     - By hand, every run passed, also with stores held back at the L1 when
-       ``rst_n`` fell. Most likely the arbiter behind it drains the relay
-       during the 16-cycle reset, which was not traced.
-   * - top
-     - ``isu_wb_port``: ``remain != 2'b11`` inverted in ``ready_q``
-     - ``wb<p>_ready`` would rise with both entries held only after the head
-       row was blocked for three cycles in a row. A full bank queue takes its
-       bank within two cycles, so this was not reached, also with a burst of
-       writebacks into a bank read in every cycle (tried by hand).
-   * - top
-     - ``isu_req_merge2``: round-robin pointer updated on stall cycles
-       instead of drains
-     - By hand, the six-in-six order in ``pop_every`` still held. An input
-       refills only every second cycle, so the two inputs alternate anyway.
+     - ``isu_req_relay``: reset of the relay's count lost
+     - The south arbiter keeps granting during reset, row 0 first, so the
+       relay hands its entries on and the count is back at 0 within three
+       cycles. A reset of the minimum 16 cycles therefore always ends with
+       the relay empty, and its pointers are reset. By hand, ``reset``,
+       ``credits`` and ``tap_reset`` passed, with stores held back at the
+       L1 when ``rst_n`` fell. Only a reset shorter than the interface
+       document allows could show it.
    * - top, control
      - ``isu_bank``: entry 0 never ages
      - As for the partition's age-limit mutant.
-   * - top, control
-     - ``isu_operand``: ``blocked`` ignored for the third source
-     - Needs a three-source op whose third source reads a bank in the cycle
-       in which a full write queue takes it. The random programs did not
-       reach it.
 
 Each of these checks was seen to fail once on a design or bench changed
 outside the tree:
@@ -534,6 +565,17 @@ outside the tree:
    * - Mutant: ``src2_sel`` 3 taken as a register source in the hazard
        check (``hazards``)
      - caught in the partition's mutants check
+   * - Mutant by hand: the round-robin pointer of the row 2 request merge
+       updated on stall cycles instead of drains (``pop_every``, stalled
+       window)
+     - partition 4 got two of six requests in a row under full load (last
+       six 1 3 4 0 2 4)
+   * - Mutant by hand: ``remain != 2'b11`` inverted in the writeback
+       input's ready (``workload``, ``reset``, ``hazards``)
+     - ``wb0_ready`` low in two cycles in a row with a row presented
+   * - Mutant by hand: ``blocked`` ignored for the third source
+       (``hazards``, writeback burst)
+     - ``wb0_ready`` low in two cycles in a row with a row presented
 
 Not tested
 ----------

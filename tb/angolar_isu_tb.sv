@@ -382,6 +382,8 @@ module angolar_isu_tb;
   // previous samples for the hold rules
   logic [5:0] opnd_valid_last;
   logic [5:0] opnd_ready_last;
+  logic [5:0] wb_valid_last;
+  logic [5:0] wb_ready_last;
   logic [1535:0] opnd_data_last [6];
   logic [63:0] opnd_op_last [6];
   logic [2:0] opnd_warp_last [6];
@@ -518,6 +520,7 @@ module angolar_isu_tb;
     op_warp_mask = '0;
     mem_req_valid_last = 1'b0;
     opnd_valid_last = '0;
+    wb_valid_last = '0;
     rst_n_last = 1'b0;
   end
 
@@ -635,6 +638,11 @@ module angolar_isu_tb;
           writeback_cycle[p][wb_warp[p]] = cycle;
           last_progress_cycle = cycle;
         end
+
+        // the writeback port closes for one cycle at most while rows wait
+        if (wb_valid[p] && wb_valid_last[p] && !wb_ready[p] && !wb_ready_last[p] && rst_n_last
+            && cycle > release_cycle + 12)
+          fail($sformatf("wb%0d_ready low in two cycles in a row with a row presented", p));
       end
 
       // memory requests and the hold rule
@@ -702,6 +710,8 @@ module angolar_isu_tb;
     // keep this edge's samples
     opnd_valid_last = opnd_valid;
     opnd_ready_last = opnd_ready;
+    wb_valid_last = wb_valid;
+    wb_ready_last = wb_ready;
     opnd_row_last = opnd_row;
     for (int p = 0; p < 6; p++) begin
       opnd_data_last[p] = opnd_data[p];
@@ -1097,7 +1107,7 @@ module angolar_isu_tb;
 
     // every compute op pops, so the memory port sets the rate
     task run_pop_every();
-      int blocks = 30;
+      int blocks = 50;
       int compute_index = 0;
       longint start_rows[6];
       longint start_cycle;
@@ -1140,7 +1150,20 @@ module angolar_isu_tb;
       if (lowest < 0.8 * bound)
         fail($sformatf("a partition issued only %0.4f rows a cycle, under 80%% of the bound of 4 in 12",
                        lowest));
-      wait_quiet(6000);
+
+      // keep the load full while the L1 stalls at random
+      // The round robin counts requests served, not cycles waited, so the six-in-six order must hold
+      // for stalls of any length.
+      memory_ready = 60;
+      cycles(100);
+      requests_in_order = 0;
+      watch_round_robin = 1;
+      cycles(1200);
+      watch_round_robin = 0;
+      memory_ready = 100;
+      if (source_queue.size() == 0) fail("bench error: the program ran dry inside the stalled window");
+      $display("[%0d] six partitions in every six requests with the L1 ready 60%% of cycles", cycle);
+      wait_quiet(8000);
       check_status();
     endtask
 
@@ -1898,6 +1921,37 @@ module angolar_isu_tb;
     endtask
 
     // a pop's credit reaches a waiting load within three cycles
+    // a dense burst of writebacks into a bank that two warps read in every cycle
+    task writeback_burst();
+      for (int p = 0; p < 6; p++) begin
+        lane_ready[p] = 100;
+        lane_latency_min[p] = 100;
+        lane_latency_max[p] = 100;
+        lane_reorder[p] = 0;
+      end
+      park_all(8'hff);
+      park_all(8'h0f);
+
+      // writers in warps 6 and 7, row 0 of each destination in bank 0 and row 1 in bank 1
+      for (int i = 0; i < 8; i++) begin
+        push(compute_op(4 * i + 2, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f, 8'b0100_0000);
+        push(compute_op(4 * i + 1, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f, 8'b1000_0000);
+      end
+      cycles(60);
+
+      // readers in warps 4 and 5 with three sources in three banks, issuing while the writebacks return
+      // Bank 0 is read in every row, by the third source in row 0 and by the first in row 1.
+      for (int i = 0; i < 80; i++) begin
+        push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, 3, 1'b1, 2, SRC2_REG, 0, 0, random_function()),
+             6'h3f, 8'b0001_0000);
+        push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, 2, 1'b1, 1, SRC2_REG, 3, 0, random_function()),
+             6'h3f, 8'b0010_0000);
+      end
+      wait_quiet(3000);
+      $display("[%0d] writeback burst into a bank read in every cycle done", cycle);
+      park_all(8'hff);
+    endtask
+
     task credit_timing();
       longint reference;
       longint delta;
@@ -2009,6 +2063,7 @@ module angolar_isu_tb;
       busy_with_load();
       write_starvation();
       credit_timing();
+      writeback_burst();
       park_all(8'hff);
       check_status();
     endtask
