@@ -11,13 +11,49 @@ set_wire_rc -clock -layer M5
 
 # Copy the clock gates next to their registers, so that each gate's clock pin
 # comes late in the tree and the enable paths keep most of the cycle
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates
+set skew_options {}
+if {[info exists clock_max_skew]} {
+  set skew_options [list -max_skew $clock_max_skew]
+}
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates {*}$skew_options
 set_propagated_clock [all_clocks]
+
+# The tree builder meets a hardened block's latest register, but port budgets count from the
+# mean arrival. Buffers before each block's clock pin move the mean of its registers (the pin's
+# arrival plus the view's mean tree delay) onto the mean of the spine's registers.
+if {[info exists block_tree_mean]} {
+  set ::clock_tree_built 1
+  source /opt/signoff/sdc.tcl
+  estimate_parasitics -placement
+  set spine_mean [mean_clock_arrival clk]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst getName]/clk
+    for {set i 0} {$i < $block_clock_buffers_max} {incr i} {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      if {$arrival + $block_tree_mean + 10.0 >= $spine_mean} {
+        break
+      }
+      set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins [list $pin] \
+        -buffer_name [$inst getName]_clock_delay]
+      # Keep the chain through timing repair, which else takes hand-placed buffers out
+      if {[catch {$buffer setDoNotTouch 1}]} {
+        set_dont_touch [get_cells $buffer]
+      }
+      estimate_parasitics -placement
+    }
+    puts [format "report: %s clock pin at %.1f ps after %d buffers, spine mean %.1f ps" \
+      [$inst getName] [get_property [get_pins $pin] arrival_max_rise] $i $spine_mean]
+  }
+  detailed_placement
+}
 
 # Read the constraints again, so that the port budgets count from the built tree
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+recenter_ports
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100

@@ -10,11 +10,8 @@ set_propagated_clock [all_clocks]
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $build_dir/reports/9_route_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
 
-# Fill the rows after routing
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
+save_stage 9_detail_route
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+recenter_ports
 report_stage_timing 9_detail_route
-save_stage 9_detail_route

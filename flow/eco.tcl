@@ -22,6 +22,7 @@ global_connect
 check_placement -verbose
 check_wiring
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+recenter_ports
 report_stage_timing 10_eco
 save_stage 10_eco

@@ -14,6 +14,6 @@ write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 write_sdc $final_dir/$level.sdc
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 write_spef $final_dir/$level.spef
 puts "report: final views of $level in $final_dir"

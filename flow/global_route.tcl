@@ -14,12 +14,16 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_report_file $build_dir/reports/8_congestion.rpt -allow_congestion -verbose
 
 estimate_parasitics -global_routing
+recenter_ports
+estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
 
+estimate_parasitics -global_routing
+recenter_ports
 estimate_parasitics -global_routing
 report_stage_timing 8_global_route
 save_stage 8_global_route

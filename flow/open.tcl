@@ -63,3 +63,10 @@ proc open_stage {stage {corner slow} {sdc ""}} {
   read_db $build_dir/$stage.odb
   read_constraints $sdc
 }
+
+# Read the constraints again once the wires have parasitics, so that the port budgets count
+# from the registers' mean arrival on these wires and not on those of the last stage
+proc recenter_ports {{sdc ""}} {
+  read_constraints $sdc
+  set_propagated_clock [all_clocks]
+}

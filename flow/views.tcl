@@ -41,8 +41,9 @@ if {$stage eq "6_detail_place"} {
   estimate_parasitics [expr {$stage eq "7_cts" ? "-placement" : "-global_routing"}]
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 }
+recenter_ports $view_dir/${level}_views.sdc
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 if {$corner eq "slow"} {

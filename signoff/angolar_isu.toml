@@ -2,10 +2,6 @@
 include = ["signoff/angolar_isu.limits.toml", "build/power/bump_pads.toml"]
 design = "design.json"
 
-# The workload on the placed top gave no verdict within the sign-off simulator's 40 minute limit,
-# so every limit is raised fourfold.
-patience = 4
-
 [files]
 synth = "build/angolar_isu/1_synth.v"
 def = "build/angolar_isu/final/angolar_isu.def"

@@ -1,10 +1,6 @@
 include = "signoff/issue_partition.limits.toml"
 design = "designs/issue_partition.json"
 
-# The workload on six partition netlists reached 140 ns but not 492 ns of its 3 us in seven minutes
-# of the sign-off simulator, and gave no verdict within 40, so every limit is raised fourfold.
-patience = 4
-
 [files]
 synth = "build/issue_partition/1_synth.v"
 def = "build/issue_partition/final/issue_partition.def"

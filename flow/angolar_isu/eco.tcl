@@ -2,3 +2,10 @@
 
 # One round while the route still has violations, since each round routes the whole block again
 set eco_rounds 1
+
+# Fillers and decaps of every threshold voltage, since rows hold all three
+set filler_cells {}
+foreach vt {R L SL} {
+  lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt DECAPx1_ASAP7_75t_$vt
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -9,10 +9,7 @@ set hold_margin 5
 # Pin access takes tracks on M2 and M3, so only those keep a large reserve
 set routing_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
 
-# Detailed route and fill
+# Detailed route
 # Bound the router's wall time, so that a route that does not converge ends with its violations listed
 set route_time_limit 2700
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R DECAPx10_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R}
 
-# Timing ECO
-set eco_rounds 2
