@@ -28,6 +28,7 @@ endef
 # The partition's views for the top, the final ones once they exist
 PARTITION_VIEW_DIR = $(BUILD)/issue_partition/views
 issue_partition_BLOCKS :=
+issue_partition_VIEWS := yes
 angolar_isu_BLOCKS := $(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_slow.lib
 
 FLOW_COMMON = flow/open.tcl flow/save.tcl
@@ -121,10 +122,12 @@ $$($(1)_DIR)/stamps/final: $$($(1)_DIR)/10_eco.odb flow/final.tcl flow/merge_gds
 $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
 	$$(call run_stage,$(1),final)
 	$$(PYTHON_EXE) flow/merge_gds.py $(1) $$($(1)_DIR)
-	for corner in slow typical fast; do \
-	  env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) CORNER=$$$$corner $$(PLACE_AND_ROUTE) flow/views.tcl \
-	    > $$($(1)_DIR)/logs/views_$$$$corner.log 2>&1 || exit 1; \
-	done
+	if [ -n "$$($(1)_VIEWS)" ]; then \
+	  for corner in slow typical fast; do \
+	    env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) CORNER=$$$$corner $$(PLACE_AND_ROUTE) flow/views.tcl \
+	      > $$($(1)_DIR)/logs/views_$$$$corner.log 2>&1 || exit 1; \
+	  done; \
+	fi
 
 # Floorplan and scan check
 $$($(1)_DIR)/check_floorplan.rpt: $$($(1)_DIR)/6_detail_place.odb scripts/check_floorplan.tcl flow/$(1)/settings.tcl

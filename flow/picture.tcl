@@ -17,5 +17,9 @@ if {$level eq "angolar_isu"} {
 read_def $build_dir/$stage.def
 
 # Draw cells, macros and pins, without the supply nets that would cover them
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution 0.25
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   [file normalize $build_dir/reports/$stage.png]

@@ -5,8 +5,10 @@ Each row is one run of the flow on the full design at the slow corner. Timing
 is from the stage that the run reached, with estimated parasitics. Overflow
 counts the global router's overflowing track edges. Cells are the instances in
 the database at that stage, taps and buffers included, and area is the cell
-and macro area. No run has reached detailed routing, so no DRC count exists
-yet.
+and macro area. From run 006 on, the global router keeps smaller reserves above
+M3, so its overflow counts are not comparable with earlier ones. The DRC count
+is the router's own count when it stopped. Timing of a run that reached
+detailed routing is still that of global route.
 
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 Run   Commit        Stage           WNS        TNS        Hold      Overflow   DRC    Area        Cells
@@ -16,6 +18,11 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 003   uncommitted   global route    -307.9 ps  -5145 ps   -4.5 ps   181,567    none   39,292 um2  103,662
 004p  uncommitted   placement       +12.5 ps   0          +21.3 ps  not run    none   39,545 um2  89,568
 004t  uncommitted   placement       -314.7 ps  -26848 ps  +23.6 ps  not run    none   362,410 um2 83,718
+005   07019d0       global route    -130.1 ps  -106830 ps +9.7 ps   178,371    none   not kept    112,584
+006   dd39acc       global route    -134.6 ps  -118224 ps +7.3 ps   61,388     none   not kept    105,963
+007   uncommitted   global route    -149.2 ps  -27321 ps  +6.0 ps   53,019     none   not kept    105,926
+008   43f87a5       detailed route  -109.9 ps  -1066 ps   +5.3 ps   52,685     13,752 not kept    105,874
+009   82599d7       global route    -52.4 ps   -8682 ps   -4.0 ps   31,244     none   not kept    100,752
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Run 004 has two rows, the partition (004p) and the top (004t); the top's area
@@ -41,3 +48,8 @@ Records
 - ``002-partition-clock-tree-and-route.rst``
 - ``003-partition-channel-mouths.rst``
 - ``004-cluster-first-placement.rst``
+- ``005-partition-gate-enables-and-tree.rst``
+- ``006-partition-head-select.rst``
+- ``007-partition-memory-pin-block.rst``
+- ``008-partition-pin-access-and-first-route.rst``
+- ``009-partition-memory-pins-spread.rst``

@@ -24,6 +24,12 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = { slow = "build/power/liberty/fakeregfile_64x64.lib", typical = "build/power/liberty/fakeregfile_64x64.lib", fast = "build/power/liberty/fakeregfile_64x64.lib" }
 
+# The scan ports stand at every level alike, and only the top has a reset bypass for test_mode to steer
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no asynchronous reset or clock mux for test mode to select, and the port stands so that both levels carry the same scan ports"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/issue_partition.sdc"]

@@ -4,10 +4,14 @@ Angolar-ISU is the thread-issue cluster of a many-thread AI processor, in
 ASAP7 at 1.1 GHz: six placements of one hardened issue partition
 (`issue_partition`, 8 warps, 25 SRAMs) beside a spine of top logic
 (`angolar_isu`). Access warps fill SRAM token queues that compute warps pop
-as operands. The design is at the trial-netlist stage: both levels are placed
-at full size; clock tree, routing and sign-off are open.
+as operands. Both levels have been taken to GDS once, with violations left, and the
+partition has had a whole sign-off run. Timing, routing and IR drop are not
+closed.
 
-![Placed cluster](doc/images/angolar_isu_placed.png)
+![Routed partition](doc/images/issue_partition_routed.png)
+
+The routed partition of run 009 (M6 in cyan over the four SRAM columns).
+The placed cluster is in `doc/images/angolar_isu_placed.png`.
 
 ## Targets and measured results
 
