@@ -53,3 +53,27 @@ reason = "the cluster reset is asynchronous at the pin and is synchronized by u_
 scheme = "reset"
 from = ["trst_n"]
 reason = "the TAP resets asynchronously on its own pin"
+
+# Port drivers and loads, and the loosest budgets of each mode. The named budgets of the
+# specification tighten these. The chip drives every input from a BUFx4 in the channel beside the
+# cluster, and each output sees about 50 um of channel wire and one register input.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.32]
+output_ns = [0.0, 0.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.52]
+output_ns = [0.0, 3.52]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "axi_phase"
+modes = ["func"]
+input_ns = [0.0, 0.36]
