@@ -63,3 +63,28 @@ Global-route hold            -4.0 ps      -87.8 ps
 Router violations left       3,365        1,216
 Cells at synthesis           57,661       33,973
 ============================ ============ ============
+
+Sign-off, partition
+-------------------
+
+``signoff run signoff/issue_partition.toml`` ran whole on these files and
+ended in SIGNOFF FAIL after 69 minutes: 16 checks passed (among them bench,
+gatesim, coverage, mutants, equiv, rtl, crossings, grid, macros, power),
+and these failed.
+
+::
+
+   FAIL  slack   setup/func/SS: -0.012846 ns, lret_data[22] to u_tokens.data_q[22]; 1 of 46289 endpoints miss
+                 hold/func/FF: -0.024686 ns, 2715 of 46289 endpoints miss; hold/shift: -0.072 ns
+   FAIL  electrical  slew/func/SS: 181 pins over; worst u_opnd_queue...u_slot_gate.u_icg/SE 1.719 ns (at most 0.32)
+   FAIL  ir      drop/VDD: 1.2599 % (at most 0.5), 8.82 mV; drop/VSS: 1.063 %
+   FAIL  routing, drc, lvs (540 shorts), from the unfinished route
+   FAIL  structure  unread_input: test_mode
+   ERROR sdc, exceptions, constrained, clocks: openroad had not finished after 60 minutes
+   ERROR record: runs/signoff.csv has no row for issue_partition
+   figures: power_mw=89.382 macro_power_mw=35.44 wire_length_um=1.8662e+06 cell_area_um2=13665
+
+The slow ``scan_en`` comes from repair leaving nets under case analysis
+alone; ``repair_design -case_ports`` is the fix for the next run. The timing
+audit is signoff's own script; on the placed partition it took 290 s, and
+the routed one with its 300 MB SPEF did not finish in the default time-out.

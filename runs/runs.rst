@@ -23,9 +23,11 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 007   uncommitted   global route    -149.2 ps  -27321 ps  +6.0 ps   53,019     none   not kept    105,926
 008   43f87a5       detailed route  -109.9 ps  -1066 ps   +5.3 ps   52,685     13,752 not kept    105,874
 009   82599d7       global route    -52.4 ps   -8682 ps   -4.0 ps   31,244     none   not kept    100,752
+010p  34e88d4       sign-off        -12.8 ps   -12.8 ps   -72.2 ps  31,244     3,365  40,669 um2  100,752
+010t  34e88d4       sign-off        see 010    see 010    -83.0 ps  not kept   1,216  not kept    96,082
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
-Run 004 has two rows, the partition (004p) and the top (004t); the top's area
+Runs 004 and 010 have two rows, the partition (p) and the top (t); the top's area
 counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
@@ -53,3 +55,4 @@ Records
 - ``007-partition-memory-pin-block.rst``
 - ``008-partition-pin-access-and-first-route.rst``
 - ``009-partition-memory-pins-spread.rst``
+- ``010-first-full-pass.rst``

@@ -50,6 +50,17 @@ from = ["rst_n"]
 reason = "the cluster reset is asynchronous at the pin and is synchronized by u_reset.u_reset_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bist_handshake.acknowledge", "u_control.u_bist_handshake.dropped", "u_control.u_bist_sequencer.done", "u_control.u_bist_sequencer.fail", "u_control.u_bist_sequencer.refused", "u_control.u_bist_sequencer.running", "u_control.u_bist_sequencer.source", "u_control.u_tap.request"]
+reason = "the BIST start request and the single-bit status levels cross between clk and tck through two-flop synchronizers, and each level is held until the other side has seen it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.u_bist_sequencer.fail_result"]
+to = ["u_control.u_tap.data_shift"]
+reason = "the 150 fail bits change only when done rises, and the TAP captures them only through an AND with its synchronized copy of done"
+
+[[crossing]]
 scheme = "reset"
 from = ["trst_n"]
 reason = "the TAP resets asynchronously on its own pin"
