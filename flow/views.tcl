@@ -43,7 +43,9 @@ if {$stage eq "6_detail_place"} {
   set_propagated_clock [all_clocks]
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
 }
-recenter_ports $view_dir/${level}_views.sdc
+if {$stage ne "6_detail_place"} {
+  recenter_ports $view_dir/${level}_views.sdc
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
