@@ -88,3 +88,17 @@ The slow ``scan_en`` comes from repair leaving nets under case analysis
 alone; ``repair_design -case_ports`` is the fix for the next run. The timing
 audit is signoff's own script; on the placed partition it took 290 s, and
 the routed one with its 300 MB SPEF did not finish in the default time-out.
+
+Sign-off, top
+-------------
+
+``signoff run signoff/angolar_isu.toml`` ran on the top after the partition's
+run and was stopped after 56 minutes, before its timing audit, drc, lvs,
+levels, goals and record had ended, to land within the working day. Passed:
+lock, design, size, bench, placement, coverage, gatesim, power, grid,
+parasitics, corners, macros, mutants. Failed: structure (AXI unread bits and
+a constant response bit), crossings (the BIST-to-TAP entries were added
+after this run; trst_n remains), equiv and rtl (96 partition scan inputs),
+electrical (scan_en), slack (hold -83.0 ps), routing. drc and lvs stopped
+because the top's GDS had been deleted by an interrupted make; it was merged
+again afterwards. ir stopped on feed points that lie on no M9 wire.

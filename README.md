@@ -5,7 +5,8 @@ ASAP7 at 1.1 GHz: six placements of one hardened issue partition
 (`issue_partition`, 8 warps, 25 SRAMs) beside a spine of top logic
 (`angolar_isu`). Access warps fill SRAM token queues that compute warps pop
 as operands. Both levels have been taken to GDS once, with violations left, and the
-partition has had a whole sign-off run. Timing, routing and IR drop are not
+partition has had a whole sign-off run; the top's whole run was stopped
+before its last checks (run 010). Timing, routing and IR drop are not
 closed.
 
 ![Routed partition](doc/images/issue_partition_routed.png)
