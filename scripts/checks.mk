@@ -25,6 +25,7 @@ power-liberty:
 
 # Bump pads of the top, which its sign-off configuration includes
 $(POWER_DIR)/bump_pads.toml: $(BUILD)/angolar_isu/3_pdn.odb scripts/bump_pads.py
+	mkdir -p $(dir $@)
 	python3 scripts/bump_pads.py $(BUILD)/angolar_isu/bumps.toml $@
 
 # Give the sign-off runs of the command line what their configurations read
