@@ -423,7 +423,8 @@ cleared.
 ``trst_n`` resets the TAP alone. It must be held low for at least one
 ``tck`` period (20 ns), and it must be asserted once after power-up, before
 or together with the first ``rst_n``, because the TAP's flops start
-undefined. It withdraws a start that the core has not yet seen,
+undefined. Release it with ``tms`` high, so that the TAP stays in
+Test-Logic-Reset whichever ``tck`` edge first sees the release. It withdraws a start that the core has not yet seen,
 which is then lost without trace. A start that the core has already seen
 runs, or is refused, exactly once, and its handshake completes after
 ``trst_n`` is released. ``trst_n`` never stops a running BIST and never

@@ -1,5 +1,7 @@
 # The bump pads' feed points come from scripts/bump_pads.py, which reads the bumps of the power grid stage
 include = ["signoff/angolar_isu.limits.toml", "build/power/bump_pads.toml"]
+# The timing audit of a routed level reads about 300 MB of parasitics, which outlasts the default time-out
+patience = 2
 design = "design.json"
 
 [files]
@@ -38,11 +40,22 @@ sdc = ["constraints/angolar_isu.sdc"]
 name = "shift"
 sdc = ["constraints/angolar_isu.sdc"]
 
+# The registers are one byte wide in whole aligned words
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "every register holds its writable bits in byte 0 of an aligned word, so the byte address bits, data bits 31 to 8 and their strobes are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the registers answer OKAY or SLVERR only, whose codes both have bit 0 low"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_partition*/scan_in*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement, through the partitions' scan pins, which synthesis leaves tied off"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -60,10 +73,12 @@ from = ["u_control.u_bist_sequencer.fail_result"]
 to = ["u_control.u_tap.data_shift"]
 reason = "the 150 fail bits change only when done rises, and the TAP captures them only through an AND with its synchronized copy of done"
 
+# trst_n is released with tms high, in Test-Logic-Reset, where every TAP flip-flop's next state is
+# its reset value, so a release near a tck edge leaves the same state whichever edge sees it
 [[crossing]]
-scheme = "reset"
+scheme = "other"
 from = ["trst_n"]
-reason = "the TAP resets asynchronously on its own pin"
+reason = "the TAP resets asynchronously on its own pin as IEEE 1149.1 asks, and trst_n is released with tms high, where each TAP flip-flop's next state equals its reset value"
 
 # Port drivers and loads, and the loosest budgets of each mode. The named budgets of the
 # specification tighten these. The chip drives every input from a BUFx4 in the channel beside the

@@ -1,4 +1,6 @@
 include = "signoff/issue_partition.limits.toml"
+# The timing audit of a routed level reads about 300 MB of parasitics, which outlasts the default time-out
+patience = 2
 design = "designs/issue_partition.json"
 
 [files]

@@ -60,7 +60,9 @@ module isu_tap_driver (
     to_idle();
   endtask
 
+  // Release trst_n with tms high, as the interface asks
   task automatic hold_trst(input realtime length);
+    tms = 1'b1;
     trst_n = 1'b0;
     #(length);
     trst_n = 1'b1;
