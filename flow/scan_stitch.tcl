@@ -95,7 +95,40 @@ foreach inst [$block getInsts] {
     error "scan: [$inst getName] is clocked from '$root', which has no chains"
   }
   lassign [$inst getLocation] x y
-  dict lappend elements $root [list $x $y [$inst getName] $input [$inst findITerm QN]]
+  set clock_net [[[$inst findITerm CLK] getNet] getName]
+  dict lappend elements $root [list $x $y [$inst getName] $input [$inst findITerm QN] $clock_net]
+}
+
+# Order a stripe in windows along y, and within each window by clock net
+# A chain link between registers of two clock gates sees the on-chip variation of both branches
+# of the tree below the gates, which at the fast corner costs more than the link's own delay.
+# Links inside one gate's branch share its tree, so most links need no hold cells.
+proc order_stripe {stripe descending} {
+  global scan_window block
+  set window_size [expr {$scan_window * [$block getDbUnitsPerMicron]}]
+  set windows [dict create]
+  foreach element $stripe {
+    dict lappend windows [expr {int([lindex $element 1] / $window_size)}] $element
+  }
+  set order [lsort -integer [dict keys $windows]]
+  if {$descending} {
+    set order [lreverse $order]
+  }
+  set ordered {}
+  foreach window $order {
+    set members [lsort -integer -index 1 [dict get $windows $window]]
+    if {$descending} {
+      set members [lreverse $members]
+    }
+    set groups [dict create]
+    foreach element $members {
+      dict lappend groups [lindex $element 5] $element
+    }
+    dict for {clock_net group} $groups {
+      lappend ordered {*}$group
+    }
+  }
+  return $ordered
 }
 
 # Cut the elements of each clock into chains of equal length, in stripes across the core
@@ -109,11 +142,7 @@ foreach root $scan_clocks {
     set from [expr {$chain * $total / $count}]
     set to [expr {($chain + 1) * $total / $count - 1}]
     set stripe [lrange $members $from $to]
-    if {$chain % 2 == 0} {
-      set stripe [lsort -integer -index 1 $stripe]
-    } else {
-      set stripe [lsort -integer -decreasing -index 1 $stripe]
-    }
+    set stripe [order_stripe $stripe [expr {$chain % 2}]]
 
     # A chain must not end on the first stage of a synchronizer, so that one moves a place up
     set last [lindex $stripe end]
@@ -124,28 +153,27 @@ foreach root $scan_clocks {
   }
 }
 
-# Stitch each chain, through the hardened blocks where the level has them
-set hardened {}
+# Stitch each chain
+# The RTL already runs chains below block_chains through the hardened blocks, so the level's own
+# flops follow the last block's scan output.
+set last_block {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "issue_partition"} {
-    lappend hardened [$inst getName]
+    lappend last_block [$inst getName]
   }
 }
-set hardened [lsort -dictionary $hardened]
+set last_block [lindex [lsort -dictionary $last_block] end]
 set stitched 0
 dict for {chain stripe} $chain_members {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$chain < $block_chains} {
+    set net [output_net [[$block findInst $last_block] findITerm "scan_out\[$chain\]"]]
+  } else {
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
   foreach element $stripe {
     reconnect [lindex $element 3] $net
     set net [output_net [lindex $element 4]]
     incr stitched
-  }
-  if {$chain < $block_chains} {
-    foreach name $hardened {
-      set instance [$block findInst $name]
-      reconnect [$instance findITerm "scan_in\[$chain\]"] $net
-      set net [output_net [$instance findITerm "scan_out\[$chain\]"]]
-    }
   }
   drive_port "scan_out\[$chain\]" $net $chain
   puts [format "report: chain %d holds %d flops" $chain [llength $stripe]]

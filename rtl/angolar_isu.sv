@@ -9,7 +9,7 @@ module angolar_isu #(
   input logic axi_phase,
   input logic scan_en,
   input logic test_mode,
-  // The flow stitches the chains, so scan_in has no load in the RTL.
+  // Chains 0 to 15 pass the six partitions first; the flow stitches the spine's flops behind them.
   // verilator lint_off UNUSEDSIGNAL
   input logic [16:0] scan_in,
   // verilator lint_on UNUSEDSIGNAL
@@ -308,7 +308,16 @@ module angolar_isu #(
     axi_ports_enable <= ports_enable;
   end
 
-  // tie the scan outputs until the chains are stitched
+  // Partition chains
+  // Each chain runs through the partitions in order, so the partitions' scan pins are wired here and
+  // the flow only adds the spine's flops between partition 5 and the scan output.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [15:0] partition_scan [0:6];
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign partition_scan[0] = scan_in[15:0];
+
+  // tie the scan outputs until the spine's flops are stitched
   assign scan_out = '0;
 
   // registers, BIST and TAP
@@ -626,7 +635,6 @@ module angolar_isu #(
     .out_tag(stage0_tag)
   );
 
-  // Partition scan outputs stay open until the flow stitches the chains.
   // verilator lint_off PINCONNECTEMPTY
 
   // partition 0, row 0 west
@@ -635,8 +643,8 @@ module angolar_isu #(
     .rst_n(row_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(partition_scan[0]),
+    .scan_out(partition_scan[1]),
     .op_valid(partition_op_valid[0]),
     .op_data(row_op_data[0]),
     .op_warp_mask(row_op_warp_mask[0]),
@@ -684,8 +692,8 @@ module angolar_isu #(
     .rst_n(row_rst_n[0]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(partition_scan[1]),
+    .scan_out(partition_scan[2]),
     .op_valid(partition_op_valid[1]),
     .op_data(row_op_data[0]),
     .op_warp_mask(row_op_warp_mask[0]),
@@ -733,8 +741,8 @@ module angolar_isu #(
     .rst_n(row_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(partition_scan[2]),
+    .scan_out(partition_scan[3]),
     .op_valid(partition_op_valid[2]),
     .op_data(row_op_data[1]),
     .op_warp_mask(row_op_warp_mask[1]),
@@ -782,8 +790,8 @@ module angolar_isu #(
     .rst_n(row_rst_n[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(partition_scan[3]),
+    .scan_out(partition_scan[4]),
     .op_valid(partition_op_valid[3]),
     .op_data(row_op_data[1]),
     .op_warp_mask(row_op_warp_mask[1]),
@@ -831,8 +839,8 @@ module angolar_isu #(
     .rst_n(row_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(partition_scan[4]),
+    .scan_out(partition_scan[5]),
     .op_valid(partition_op_valid[4]),
     .op_data(row_op_data[2]),
     .op_warp_mask(row_op_warp_mask[2]),
@@ -880,8 +888,8 @@ module angolar_isu #(
     .rst_n(row_rst_n[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out(),
+    .scan_in(partition_scan[5]),
+    .scan_out(partition_scan[6]),
     .op_valid(partition_op_valid[5]),
     .op_data(row_op_data[2]),
     .op_warp_mask(row_op_warp_mask[2]),

@@ -36,5 +36,7 @@ set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* HB*}
 # Scan
 set scan_clocks {clk}
 set scan_chain_ranges {clk {0 15}}
+# Chain links are ordered by clock gate within windows of this height, in microns
+set scan_window 20.0
 set block_chains 0
 set sync_first_stage_pattern {*.meta$*}
