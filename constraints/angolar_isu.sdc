@@ -144,7 +144,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 # Scan ports in func
 if {$mode eq "func"} {
   # With scan_en low no flop captures its SI pin, so nothing from scan_in is captured in func.
-  set_false_path -from [get_ports scan_in*]
+  # Hold stays timed, so that the layout's hold repair also pads the chain inputs for shift.
+  set_false_path -setup -from [get_ports scan_in*]
   # scan_out is read by the tester in shift alone, so the last flop of a chain has no func path out.
   set_false_path -to [get_ports scan_out*]
 }

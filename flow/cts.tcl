@@ -3,7 +3,7 @@
 source flow/open.tcl
 source flow/save.tcl
 
-open_stage 6_detail_place
+open_stage 6_detail_place {slow fast}
 estimate_parasitics -placement
 
 # Clock wires on M5, whose resistance is a third of the platform's average
@@ -57,7 +57,10 @@ recenter_ports
 estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
+# Free the hold buffers for hold repair alone, since setup repair would use them as slow repeaters
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use {HB*}
 detailed_placement
 check_placement -verbose
 

@@ -13,7 +13,7 @@ foreach pattern $unbuffered_ports {
   set_dont_touch [get_nets $pattern]
 }
 buffer_ports
-repair_design
+repair_design -case_ports
 
 # Setup repair at the slow corner
 repair_timing -setup -repair_tns 100

@@ -5,7 +5,7 @@ source flow/save.tcl
 source flow/$level/eco.tcl
 
 set ::clock_tree_built 1
-open_stage 9_detail_route
+open_stage 9_detail_route {slow fast}
 set_propagated_clock [all_clocks]
 
 # Free the filler sites for new and resized cells

@@ -17,7 +17,10 @@ estimate_parasitics -global_routing
 recenter_ports
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# Free the hold buffers for hold repair alone, since setup repair would use them as slow repeaters
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use {HB*}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

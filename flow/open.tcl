@@ -14,10 +14,13 @@ source flow/$level/settings.tcl
 source flow/$level/tree_route.tcl
 
 # Read technology, cells, memories and the partition's abstract at the top
-proc load_libraries {{corner slow}} {
+# With several corners the session times them all, so that repairs see hold at the fast corner too.
+proc load_libraries {{corners slow}} {
   global platform level build_dir
   set lib_dir $platform/lib/NLDM
-  set tag [dict get {slow SS typical TT fast FF} $corner]
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
 
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   foreach vt {R L SL} {
@@ -25,21 +28,32 @@ proc load_libraries {{corner slow}} {
   }
   read_lef $platform/lef/fakeram7_64x256.lef
   read_lef $platform/lef/fakeregfile_64x64.lef
-
-  foreach vt {RVT LVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
-    read_liberty [lindex [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_*.lib.gz] 0]
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
-  }
-  read_liberty $lib_dir/fakeram7_64x256.lib
-  read_liberty $lib_dir/fakeregfile_64x64.lib
-
   if {$level eq "angolar_isu"} {
     set views [file dirname $build_dir]/issue_partition/views
     read_lef $views/issue_partition.lef
-    read_liberty $views/issue_partition_$corner.lib
+  }
+
+  foreach corner $corners {
+    set tag [dict get {slow SS typical TT fast FF} $corner]
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+      lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+      lappend files $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+      lappend files [lindex [lsort [glob $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_*.lib.gz]] 0]
+      lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    lappend files $lib_dir/fakeram7_64x256.lib $lib_dir/fakeregfile_64x64.lib
+    if {$level eq "angolar_isu"} {
+      lappend files $views/issue_partition_$corner.lib
+    }
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
   set_dont_use $::dont_use_cells
 }
@@ -57,9 +71,9 @@ proc read_constraints {{sdc ""} {mode func}} {
 }
 
 # Open the database that an earlier stage saved
-proc open_stage {stage {corner slow} {sdc ""}} {
+proc open_stage {stage {corners slow} {sdc ""}} {
   global build_dir
-  load_libraries $corner
+  load_libraries $corners
   read_db $build_dir/$stage.odb
   read_constraints $sdc
 }

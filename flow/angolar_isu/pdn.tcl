@@ -30,8 +30,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -off
 set strap_pitch [expr {$bump_pitch / 5}]
 set offset_y [expr {fmod($first_y - 6.5 + $bump_pitch, $strap_pitch)}]
 set offset_x [expr {fmod($first_x - 6.5 + $bump_pitch, $strap_pitch)}]
-add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $strap_pitch -offset $offset_y
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $strap_pitch -offset $offset_x
+# Each pair starts with VDD, which the feed points below take for granted (the default is VSS).
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $strap_pitch -offset $offset_y -starts_with POWER
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $strap_pitch -offset $offset_x -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
