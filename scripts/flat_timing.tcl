@@ -65,6 +65,10 @@ set ::env(SIGNOFF_MODE) func
 read_sdc constraints/angolar_isu.sdc
 set_propagated_clock [all_clocks]
 
+# Keep the partitions' own func exceptions on their scan pins, which the top's constraints do not carry
+set_false_path -setup -through [get_pins u_partition*/scan_in*]
+set_false_path -through [get_pins u_partition*/scan_out*]
+
 # Derate cells and nets by 5%, and the SRAMs by 10% since they have only a typical view
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
