@@ -56,6 +56,10 @@ estimate_parasitics -placement
 recenter_ports
 estimate_parasitics -placement
 
+# Repair slew and load again, since copied clock gates stand far from the scan_en tree that placement
+# built (run 011: 1.86 ns at the copies' SE pins, behind INVxp33 repeaters)
+repair_design -case_ports
+
 repair_timing -setup -repair_tns 100
 # Free the hold buffers for hold repair alone, since setup repair would use them as slow repeaters
 unset_dont_use {HB*}
