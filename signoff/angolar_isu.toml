@@ -53,9 +53,9 @@ reason = "the registers answer OKAY or SLVERR only, whose codes both have bit 0 
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_partition*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped after the floorplan and the chains stitched after global placement, through the partitions' scan pins, which synthesis leaves tied off"
+reason = "scan flops are swapped after the floorplan and the spine's flops stitched into the chains behind the partitions after global placement"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -72,6 +72,12 @@ scheme = "qualified"
 from = ["u_control.u_bist_sequencer.fail_result"]
 to = ["u_control.u_tap.data_shift"]
 reason = "the 150 fail bits change only when done rises, and the TAP captures them only through an AND with its synchronized copy of done"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_partition0.scan_in"]
+reason = "the chain inputs carry data only in shift, where the tester times them against clk; in func scan_en is low and no flip-flop captures them"
 
 # trst_n is released with tms high, in Test-Logic-Reset, where every TAP flip-flop's next state is
 # its reset value, so a release near a tck edge leaves the same state whichever edge sees it
