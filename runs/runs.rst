@@ -8,7 +8,9 @@ the database at that stage, taps and buffers included, and area is the cell
 and macro area. From run 006 on, the global router keeps smaller reserves above
 M3, so its overflow counts are not comparable with earlier ones. The DRC count
 is the router's own count when it stopped. Timing of a run that reached
-detailed routing is still that of global route.
+detailed routing is still that of global route, and that of a sign-off row is sign-off's
+(hold at the fast corner where that is worst). Run 011's top timing is that of global route and
+its hold sign-off's.
 
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 Run   Commit        Stage           WNS        TNS        Hold      Overflow   DRC    Area        Cells
@@ -25,9 +27,11 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 009   82599d7       global route    -52.4 ps   -8682 ps   -4.0 ps   31,244     none   not kept    100,752
 010p  34e88d4       sign-off        -12.8 ps   -12.8 ps   -72.2 ps  31,244     3,365  40,669 um2  100,752
 010t  34e88d4       sign-off        see 010    see 010    -83.0 ps  not kept   1,216  not kept    96,082
+011p  c29c291       sign-off        -18.3 ps   -3803 ps   -24.8 ps  65,447     11,998 not kept    100,743
+011t  c29c291       sign-off        +5.3 ps    0          -77.9 ps  not kept   1,582  not kept    82,197
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
-Runs 004 and 010 have two rows, the partition (p) and the top (t); the top's area
+Runs 004, 010 and 011 have two rows, the partition (p) and the top (t); the top's area
 counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
@@ -56,3 +60,4 @@ Records
 - ``008-partition-pin-access-and-first-route.rst``
 - ``009-partition-memory-pins-spread.rst``
 - ``010-first-full-pass.rst``
+- ``011-hold-grid-and-scan-order.rst``
