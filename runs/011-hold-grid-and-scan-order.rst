@@ -136,3 +136,38 @@ and setup misses on the top's input ports, whose budgets the flat mean of all
 registers moves later. The top's tck figure mixes the falling-edge ``tdo``
 flop with the rising ones (latest 10,162 ps), so its skew figure is not
 meaningful.
+
+Sign-off, top
+-------------
+
+The top had three partial runs on its final layout, to land within the day:
+``--only`` lock, design, size, structure, crossings, equiv, rtl, electrical,
+slack, power, ir, grid, placement, parasitics, corners, macros and routing;
+then equiv, rtl and crossings again after a configuration fault (the
+partitions' scan pins named as inserted ports, and the chain inputs not yet
+listed as a crossing); then power and ir once the partition's report existed.
+drc, lvs, the timing audit, bench, coverage, gatesim and mutants did not run.
+
+::
+
+   PASS  ir     drop/VDD 1.89 %, drop/VSS 1.77 % (at most 1.9), 582.9 mW
+   PASS  equiv, rtl, crossings, structure, power, grid, placement, macros
+   FAIL  slack  hold/func/SS: -0.07785 ns, wb0_data[258] to u_partition0/wb_data[258]; 1345 of 39536 endpoints miss
+   FAIL  electrical  slew/func/SS: 155 pins over (0.85 ns at spine SE pins); port_buffers: 12776 ports
+   FAIL  routing  4 of 24 items passed, at the 1,582 router violations
+
+The M8 and M9 pairs starting with VDD put the 2,890 feed points of each rail
+on their own straps. The partitions' clock pins arrive at 338 ps and their
+registers about 467 ps later, against the spine's mean of 617 ps, which
+leaves the hold misses at the partitions' outer inputs.
+
+Not run or not met
+------------------
+
+- The flow change that repairs slew after the tree (commit ``3e0b3f9``) has
+  not run.
+- The IR margin script did not run, since the top's run was partial.
+- The top's drc and lvs did not run; its route has 1,582 violations.
+- The partition's 7_cts database of this run was made by a tree stage that
+  also held the first top clock trial, which does nothing at the partition
+  level; the committed tree stage differs from it only in that trial.

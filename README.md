@@ -38,7 +38,7 @@ checks on the final layouts. Earlier runs are in `runs/runs.rst`.
 | Partition static IR drop | at most 0.5% | 0.45% VDD, 0.39% VSS at 90.9 mW | met |
 | Idle power | at most 15% of the workload | 2.8% (cluster 10.8 mW against 377.9 mW) | met |
 | Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | met |
-| Top IR drop | at most 1.9% | not measured yet (see below) | open |
+| Top IR drop, from the bump pads | at most 1.9% | 1.89% VDD, 1.77% VSS at 582.9 mW | met, with 0.01% to spare |
 | SIGNOFF PASS, both levels | pass | not signed off | open |
 
 ## What is closed and what is open
@@ -49,7 +49,7 @@ and testbench (12 of 12 runs pass, also on the gate netlists), coverage and
 mutants at both levels, constraints for `func` and `shift`, the flow at both
 levels from synthesis to GDS with a floorplan check, scan stitching and a
 timing ECO stage, the early sign-off checks of both placed levels, the
-partition's IR drop, the equivalence and RTL checks, clock-domain crossings
+IR drop of both levels, the equivalence and RTL checks, clock-domain crossings
 and structure at both levels, the timing audit (sdc, exceptions,
 constrained, clocks) of the routed partition, and the own checks for scan shift, reset from X, BIST and TAP, idle power and the design
 figures on the final layouts.
@@ -73,10 +73,12 @@ Open, each with its row in `signoff/pending`:
   flow repairs again after the tree since commit `3e0b3f9`, which has not run
   yet. The top's port-buffer item lists the ports that meet a partition pin
   with no buffer between, by design.
-- The top's IR drop, from its bump pads, is still to be measured on run
-  011's layout (run 010's feed points lay on VSS straps).
+- IR margin. The requirements' 3% at 1.25 times the workload is judged by
+  an own script that needs whole runs of both levels; the top's run 011 was
+  partial. By hand, (0.45% + 1.89%) x 1.25 = 2.93%, which leaves little room.
 - The top has not had a whole sign-off run in run 011: drc, lvs, the timing
-  audit and mutants were left out to land within the day.
+  audit, bench, coverage, gatesim and mutants were left out to land within
+  the day (they passed in run 010, drc and lvs aside).
 - The partition's outline is not yet a goal among the limits, and RTL freeze
   is not declared.
 - The partition has 57,211 logic cells, 17% over the planned 49,000, with
