@@ -25,7 +25,7 @@ checks on the final layouts. Earlier runs are in `runs/runs.rst`.
 | Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL and gate netlist) | met |
 | Testbench, 12 runs | all pass | 12 pass (sign-off bench and gatesim) | met |
 | Coverage, lines and branches | 90% | 99.6% top, 99.1% / 99.0% partition | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 16, top 26 and 19 (run 010) | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 16 (run 011), top 26 and 19 (run 010) | met |
 | Partition cells at synthesis | about 49,000 | 57,211 logic cells | recorded, over the estimate |
 | SLVT share | at most 35% | 23.3% partition, 11.3% top (final layouts) | met |
 | Partition start utilization | 62% | 62.2%, outline 205.632 x 285.120 um | met |
