@@ -18,34 +18,95 @@ if {[info exists clock_max_skew]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates {*}$skew_options
 set_propagated_clock [all_clocks]
 
-# The tree builder meets a hardened block's latest register, but port budgets count from the
-# mean arrival. Buffers before each block's clock pin move the mean of its registers (the pin's
-# arrival plus the view's mean tree delay) onto the mean of the spine's registers.
+# Balance the spine's registers to the hardened blocks' registers
+# The tree builder hangs each block's clock pin where the pin meets the spine's latest register, but
+# the block's registers come a whole block tree later (run 011: pins at 338 ps, block tree 467 ps,
+# spine mean 617 ps). Buffers on every branch that leaves a block's clock path delay the spine's
+# registers until their mean arrival meets that of the blocks' registers.
 if {[info exists block_tree_mean]} {
-  set ::clock_tree_built 1
-  source /opt/signoff/sdc.tcl
   estimate_parasitics -placement
-  set spine_mean [mean_clock_arrival clk]
-  foreach inst [[ord::get_db_block] getInsts] {
+
+  # Mean arrival of the blocks' registers and of the spine's registers, at the slow corner
+  proc register_means {} {
+    set spine_total 0.0
+    set spine_count 0
+    set block_total 0.0
+    set block_count 0
+    foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        set block_total [expr {$block_total + $arrival + $::block_tree_mean}]
+        incr block_count
+      } else {
+        set spine_total [expr {$spine_total + $arrival}]
+        incr spine_count
+      }
+    }
+    list [expr {$spine_total / $spine_count}] [expr {$block_total / $block_count}]
+  }
+
+  # Nets and buffers on the clock paths of the blocks
+  set block [ord::get_db_block]
+  set path_nets {}
+  set path_insts {}
+  foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set pin [$inst getName]/clk
-    for {set i 0} {$i < $block_clock_buffers_max} {incr i} {
-      set arrival [get_property [get_pins $pin] arrival_max_rise]
-      if {$arrival + $block_tree_mean + 10.0 >= $spine_mean} {
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL" && [lsearch -exact $path_nets $net] < 0} {
+      lappend path_nets $net
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
         break
       }
-      set buffer [insert_buffer -buffer_cell $block_clock_buffer -load_pins [list $pin] \
-        -buffer_name [$inst getName]_clock_delay]
+      lappend path_insts [$driver getInst]
+      set net NULL
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set net [$iterm getNet]
+          break
+        }
+      }
+    }
+  }
+
+  # Branches that leave those paths towards the spine's registers
+  set branch_pins {}
+  foreach net $path_nets {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[lsearch -exact $path_insts $inst] >= 0 || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      lappend branch_pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+
+  # Add one buffer to every branch at a time, until the means meet
+  lassign [register_means] spine_mean block_mean
+  puts [format "report: spine registers at %.1f ps, block registers at %.1f ps, %d branches leave the blocks' clock paths" \
+    $spine_mean $block_mean [llength $branch_pins]]
+  set step 0
+  while {$spine_mean + 5.0 < $block_mean && $step < $spine_delay_buffers_max} {
+    incr step
+    set index 0
+    foreach pin $branch_pins {
+      incr index
+      set name spine_clock_delay_${step}_$index
+      set buffer [insert_buffer -buffer_cell $spine_delay_buffer -load_pins [list $pin] \
+        -buffer_name $name -net_name ${name}_net]
       # Keep the chain through timing repair, which else takes hand-placed buffers out
       if {[catch {$buffer setDoNotTouch 1}]} {
-        set_dont_touch [get_cells $buffer]
+        set_dont_touch [get_cells $name]
       }
-      estimate_parasitics -placement
     }
-    puts [format "report: %s clock pin at %.1f ps after %d buffers, spine mean %.1f ps" \
-      [$inst getName] [get_property [get_pins $pin] arrival_max_rise] $i $spine_mean]
+    estimate_parasitics -placement
+    lassign [register_means] spine_mean block_mean
+    puts [format "report: spine registers at %.1f ps after %d buffers a branch" $spine_mean $step]
   }
   detailed_placement
 }

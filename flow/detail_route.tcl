@@ -12,6 +12,6 @@ detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_
 
 save_stage 9_detail_route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
 recenter_ports
 report_stage_timing 9_detail_route

@@ -22,7 +22,7 @@ global_connect
 check_placement -verbose
 check_wiring
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
 recenter_ports
 report_stage_timing 10_eco
 save_stage 10_eco

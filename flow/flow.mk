@@ -30,6 +30,8 @@ PARTITION_VIEW_DIR = $(BUILD)/issue_partition/views
 issue_partition_BLOCKS :=
 issue_partition_VIEWS := yes
 angolar_isu_BLOCKS := $(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_slow.lib
+# The partition's mean register tree delay, which the top's tree is balanced to
+angolar_isu_TREE = $(wildcard $(PARTITION_VIEW_DIR)/issue_partition_clock.tcl)
 
 FLOW_COMMON = flow/open.tcl flow/save.tcl
 
@@ -88,7 +90,7 @@ $$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/stamps/detail_place
 	$$(call run_stage,$(1),detail_place)
 
 # Clock tree
-$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_detail_place.odb flow/cts.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_detail_place.odb flow/cts.tcl $$($(1)_SETTINGS) $$($(1)_LATE) $$($(1)_TREE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts

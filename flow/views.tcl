@@ -41,7 +41,9 @@ if {$stage eq "6_detail_place"} {
   estimate_parasitics [expr {$stage eq "7_cts" ? "-placement" : "-global_routing"}]
 } else {
   set_propagated_clock [all_clocks]
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  # Hand the extraction to the timer, which else times the views without wires (run 011's clock tree
+  # read 265 ps here against 454 ps from the final SPEF)
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
 }
 if {$stage ne "6_detail_place"} {
   recenter_ports $view_dir/${level}_views.sdc
@@ -50,5 +52,23 @@ if {$stage ne "6_detail_place"} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $view_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$level.lef
+}
+
+# Write the mean tree delay of the registers, which the top's tree is balanced to
+if {$corner eq "slow" && $stage ne "6_detail_place"} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set tree_file [open $view_dir/${level}_clock.tcl w]
+  puts $tree_file "# Mean clock tree delay of the registers at the slow corner, in ps, from $stage"
+  puts $tree_file [format "set block_tree_mean %.1f" [expr {$total / $count}]]
+  close $tree_file
+  puts [format "report: mean register tree delay %.1f ps over %d registers" [expr {$total / $count}] $count]
 }
 puts "report: views of $level from $stage at the $corner corner"

@@ -5,6 +5,15 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
 
+# Spine delay
+# The partition's views step writes the mean tree delay of its registers (block_tree_mean).
+set block_tree_file [file dirname $build_dir]/issue_partition/views/issue_partition_clock.tcl
+if {[file exists $block_tree_file]} {
+  source $block_tree_file
+}
+set spine_delay_buffer BUFx4_ASAP7_75t_L
+set spine_delay_buffers_max 16
+
 # Global route
 # Pin access takes tracks on M2 and M3, so only those keep a large reserve
 set routing_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15 M7 0.15}
