@@ -12,7 +12,7 @@ include scripts/checks.mk
 SIGNOFF ?= signoff
 SIGNOFF_OUT = $(BUILD)/signoff-runs
 
-.PHONY: help ci lock sign-early signoff check-lanes placed-all
+.PHONY: help ci lock sign-early signoff check-lanes placed-all routed-all
 
 help:
 	@echo "make ci          the checks that run on every landing"
@@ -50,5 +50,12 @@ signoff:
 	  2>&1 | tee $(SIGNOFF_OUT)/angolar_isu.log
 	env MAKE="$(MAKE)" bash scripts/signoff_verdict.sh $(SIGNOFF_OUT) $(OWN_CHECKS)
 
-ci: lock check-lanes function-issue_partition function-angolar_isu placed-all early-issue_partition early-angolar_isu
+# Route both levels, then prove each routed netlist equal to the RTL
+routed-all: issue_partition-route angolar_isu-route
+	$(MAKE) equivalence-issue_partition equivalence-angolar_isu
+
+# CI bounds each detailed route to 15 minutes, which leaves violations but runs every stage
+ci: export ROUTE_TIME_LIMIT = 900
+ci: lock check-lanes function-issue_partition function-angolar_isu placed-all early-issue_partition early-angolar_isu \
+  routed-all
 	@echo "ci: every check passed"
