@@ -253,3 +253,13 @@ partition's root gate closes. Only the intake, the credit interface, the
 pipeline stay on the ungated branch. The root enable also opens on a change of
 ``cfg_`` and while BIST runs, so a partition can be woken and tested from
 idle. SRAM enables are low when idle.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``0fb0d99``, the last commit that
+changed ``rtl/``. From then on an RTL change must name its reason in the
+commit message: a sign-off report line, a review finding or a failing test.
+The freeze also fixes the partition's outline at 205.632 x 285.120 um
+(58,630 um2), which the floorplan sizes from the synthesized cells and macros
+at a starting utilization of 62%, on the 1.728 um and 8.64 um grid.
