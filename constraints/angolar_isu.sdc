@@ -148,4 +148,7 @@ if {$mode eq "func"} {
   set_false_path -setup -from [get_ports scan_in*]
   # scan_out is read by the tester in shift alone, so the last flop of a chain has no func path out.
   set_false_path -to [get_ports scan_out*]
+  # A partition's scan_out only feeds the next link's SI pin, which no flop captures with scan_en low.
+  # Hold stays timed, for the links in shift.
+  set_false_path -setup -through [get_pins u_partition*/scan_out*]
 }

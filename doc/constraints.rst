@@ -114,7 +114,12 @@ the ports is timed against a launch at the clock edge.
 In ``func`` the scan ports carry nothing that a register captures, since no
 flop reads its scan input while ``scan_en`` is low and the tester reads
 ``scan_out`` in shift alone. Paths from ``scan_in`` and to ``scan_out`` are
-therefore false in ``func``, at both levels, and timed in ``shift``.
+therefore false in ``func``, at both levels, and timed in ``shift``. At the
+top, the same holds for the chain links that leave a partition's
+``scan_out`` pins, whose setup is false in ``func``. The proof is the
+equivalence check of each level's netlist against the RTL with ``scan_en``
+and ``test_mode`` held low, since the RTL has no scan path: no register's next
+state depends on a scan input in ``func``.
 
 In ``shift`` the same budgets are scaled as shares of the 10 ns period, so
 for example ``mem_*`` gets 455/909 of 10 ns.
