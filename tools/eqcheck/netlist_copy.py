@@ -33,32 +33,14 @@ for port in arguments.remove_port:
     print(f"copy: removed the output {port}")
 
 
-def width(connection):
-    """Bits of a pin connection, a concatenation or a slice of a bus"""
-    connection = connection.strip()
-    if connection.startswith("{"):
-        return connection.count(",") + 1
-    match = re.search(r"\[(\d+):(\d+)\]$", connection)
-    if match:
-        return abs(int(match.group(1)) - int(match.group(2))) + 1
-    return 1
-
-
-# Tie the partitions' scan pins
-# The RTL ties scan_in of each partition to 0 and leaves scan_out open, so the copy does too.
+# Keep the partitions' scan pins
+# The RTL runs chains 0 to 15 through every partition, so the stitched links between partitions
+# stand in both designs and are left as they are.
 for box in arguments.box:
-    count = 0
-
-    def unstitch(instance):
-        global count
-        body = instance.group(0)
-        body = re.sub(r"\.scan_in\(([^()]*)\)", lambda pin: f".scan_in({width(pin.group(1))}'b0)", body)
-        body = re.sub(r"\.scan_out\([^()]*\)", ".scan_out()", body)
-        count += 1
-        return body
-
-    module = re.sub(rf"^\s*{re.escape(box)}\s+\S+\s*\(.*?\);", unstitch, module, flags=re.M | re.S)
-    print(f"copy: {count} instances of {box} with scan pins as in the RTL")
+    count = len(re.findall(rf"^\s*{re.escape(box)}\s+\S+\s*\(", module, flags=re.M))
+    if count == 0:
+        raise SystemExit(f"copy: no instance of {box}")
+    print(f"copy: {count} instances of {box}, compared at their pins")
 
 # Drop the tap cells
 module, taps = re.subn(r"^\s*TAPCELL\w*\s+\S+\s*\(\s*\)\s*;\n", "", module, flags=re.M)
