@@ -118,8 +118,16 @@ recenter_ports
 estimate_parasitics -placement
 
 # Repair slew and load again, since copied clock gates stand far from the scan_en tree that placement
-# built (run 011: 1.86 ns at the copies' SE pins, behind INVxp33 repeaters)
-repair_design -case_ports
+# built (run 011: 1.86 ns at the copies' SE pins, behind INVxp33 repeaters). Case analysis makes the
+# scan_en and test_mode nets constant, so the timer gives them no slew and repair passes them by, and
+# Liberty sets no slew limit on many pins: both are lifted for this repair (run 012: 730 pins over).
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+set_max_transition $max_slew [current_design]
+estimate_parasitics -placement
+repair_design
+recenter_ports
+estimate_parasitics -placement
 
 repair_timing -setup -repair_tns 100
 # Free the hold buffers for hold repair alone, since setup repair would use them as slow repeaters

@@ -4,6 +4,8 @@
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
+# Sign-off's slew limit, in ps, which the tree stage repairs to
+set max_slew 320
 
 # Global route
 # Pin access takes tracks on M2 and M3, so only those keep a large reserve
