@@ -1,11 +1,14 @@
 """GDS of a level from its final DEF"""
 
 import os
+import re
 import sys
 
 import klayout.db as db
 
-level, build_dir = sys.argv[1], sys.argv[2]
+# KLayout resolves relative LEF paths from the DEF's folder, where the partition's abstract is not
+# found: the reader then makes an empty cell, and mirrored copies land one width off (run 011).
+level, build_dir = sys.argv[1], os.path.abspath(sys.argv[2])
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 final_dir = os.path.join(build_dir, "final")
 
@@ -16,9 +19,11 @@ for flavour in ("R", "L", "SL"):
 for memory in ("fakeram7_64x256", "fakeregfile_64x64"):
     lef_files.append(os.path.join(platform, "lef", f"{memory}.lef"))
 blocks = []
+block_lefs = []
 if level == "angolar_isu":
     partition_dir = os.path.join(os.path.dirname(build_dir), "issue_partition")
-    lef_files.append(os.path.join(partition_dir, "views", "issue_partition.lef"))
+    block_lefs.append(os.path.join(partition_dir, "views", "issue_partition.lef"))
+    lef_files.extend(block_lefs)
     blocks.append(os.path.join(partition_dir, "final", "issue_partition.gds"))
 
 # Read the DEF with the platform's layer map
@@ -30,6 +35,23 @@ options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(os.path.join(final_dir, f"{level}.def"), options)
 print(f"merge: read {level}.def with {len(lef_files)} LEF files")
+
+# Check that each block copy covers its outline at the DEF's place
+# A block whose abstract the reader misses is placed as an empty cell, and mirrored copies then land
+# one width off (run 011, before the paths were made absolute).
+def_text = open(os.path.join(final_dir, f"{level}.def")).read()
+for lef_file in block_lefs:
+    lef_text = open(lef_file).read()
+    name = re.search(r"^MACRO (\S+)", lef_text, flags=re.M).group(1)
+    width, height = (float(value) for value in re.search(r"SIZE ([\d.]+) BY ([\d.]+)", lef_text).groups())
+    wanted = sorted((int(x) / 1000, int(y) / 1000) for x, y in re.findall(
+        rf"^\s*- \S+ {re.escape(name)} \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", def_text, flags=re.M))
+    placed = sorted((round(box.left, 3), round(box.bottom, 3)) for box in
+                    (instance.dcplx_trans * db.DBox(0, 0, width, height)
+                     for instance in layout.cell(level).each_inst() if instance.cell.name == name))
+    if not wanted or placed != wanted:
+        sys.exit(f"merge: FAIL, copies of {name} at {placed}, the DEF places them at {wanted}")
+    print(f"merge: {len(placed)} copies of {name} at their DEF places")
 
 # Put the cells' and blocks' own layout in place of their abstracts
 # The SRAM models have no layout, so those cells stay as the LEF draws them.
