@@ -159,8 +159,8 @@ straps.
 Level        Layer   Width      Pair step    Pitch    Role
 ============ ======= ========== ============ ======== ===============================
 partition    M1, M2  0.018 um   rows         0.27 um  rails
-partition    M5      0.12 um    0.192 um     5.4 um   straps, and over every SRAM
-partition    M6      0.288 um   0.384 um     10.8 um  straps and supply pins
+partition    M5      0.12 um    0.192 um     2.7 um   straps, and over every SRAM
+partition    M6      0.16 um    0.256 um     5.4 um   straps and supply pins
 top          M1, M2  0.018 um   rows         0.27 um  spine rails
 top          M5      0.12 um    0.192 um     5.4 um   spine straps
 top          M6      0.288 um   0.384 um     10.8 um  spine straps
@@ -173,6 +173,15 @@ The SRAMs have their supply on M4 rails, so the partition's M5 straps, which
 run over them, are tied down to those rails by vias. The M6 to M7 vias use a
 cut pitch of 0.34 by 0.08 um and the M8 to M9 vias 0.114 um, which keep the
 cuts apart by the spacing that the rules ask for.
+
+The partition's drop is set by the M1 and M2 rails, which carry each row's
+current to the nearest M5 strap, so the M5 pitch decides it. With M5 every
+5.4 um the drop was 1.26% (run 010), spread over the whole die rather than
+held in a few spots, and the channels, whose clock buffers and crossbar are the
+most active cells, need the dense straps most. ``make grid-estimate
+GRID=scripts/grids/NAME.tcl`` redraws a placed partition's grid and estimates
+its drop and global route, to compare grids before a run. Its figures rank
+grids only: they use the timer's default activity.
 
 Bumps
 ~~~~~

@@ -25,7 +25,12 @@ SDC                    the constraints of each level, in ps and fF, with the
 
 ``make angolar_isu-final`` builds them under ``build/``. The Liberty views
 leave out the clock port's driving cell, because the timing model would
-otherwise count it into every arc and hide hold misses at the top.
+otherwise count it into every arc and hide hold misses at the top. They are
+timed on the partition's extracted wires. The views step also writes
+``issue_partition_clock.tcl``, the mean clock tree delay of the partition's
+registers at the slow corner, and the top's clock tree stage delays the
+spine's registers until their mean arrival meets that of the partitions'
+registers.
 
 Placement
 ---------
