@@ -21,9 +21,13 @@ repair_timing -setup -repair_tns 100
 unset_dont_use {HB*}
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use {HB*}
-# Repair slew and load to sign-off's limit, since hold cells drive long wires (run 012: 0.57 ns at SS)
+# Repair slew and load to sign-off's limit, since hold cells drive long wires (run 012: 0.57 ns at SS),
+# then hold again, since that repair sizes hold cells up (run 012: hold -52 ps without this round)
 set_max_transition $max_slew [current_design]
 repair_design
+unset_dont_use {HB*}
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use {HB*}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental
