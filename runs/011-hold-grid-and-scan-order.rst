@@ -171,3 +171,36 @@ Not run or not met
 - The partition's 7_cts database of this run was made by a tree stage that
   also held the first top clock trial, which does nothing at the partition
   level; the committed tree stage differs from it only in that trial.
+
+Whole sign-off run, top
+-----------------------
+
+``signoff run signoff/angolar_isu.toml -j 12`` ran whole on run 011's top in
+the next session, with the configuration of commit ``5122601`` (about three
+hours; drc alone checked 900 windows of 10 um). It was run without
+``--record``, so ``runs/signoff.csv`` has no top row and the record check
+fails.
+
+::
+
+   PASS lock, design, size, structure, bench (16 items), coverage, placement, crossings, equiv, rtl,
+        parasitics, corners, gatesim, grid, power (582.85 mW), macros, mutants (26 of 30, 19 of 20), ir, goals
+   OPEN electrical  155 pins over the slew limit at SS (0.85 ns at SE pins); port_buffers 12,776 ports
+   OPEN slack       hold -77.9 ps at SS, wb0_data[258] to u_partition0/wb_data[258]; 1345 of 39536 endpoints
+   OPEN routing     4 of 24 items passed
+   OPEN lvs         gds/cells: 6 cells differ between the GDS and the database: u_partition1 ... is not at its place
+   OPEN drc         gds/cells, and front-end rules such as LIG.LISD.S.9A (985,641) where copies overlap
+   ERROR sdc, exceptions, clocks, constrained  openroad had not finished after 120 minutes
+   FAIL levels      build/signoff-runs/issue_partition/report.json says FAIL
+   ERROR record     runs/signoff.csv has no row for angolar_isu
+   SIGNOFF FAIL angolar_isu (not signed off): 19 passed
+
+lvs and drc found that the cluster's GDS holds the three mirrored partitions
+one partition width off, over the west column: the GDS merge had read the
+partition's abstract by a relative path, which KLayout resolves from the DEF's
+folder, and placed empty cells. The drc markers are therefore mostly those of
+overlapping copies, and neither figure says anything about the intended
+layout. The merge is fixed and checked in run 012. The timing audit timed out,
+so the top's patience is 4 since. The own IR-margin check then ran on the two
+whole runs: 0.450% + 1.886% = 2.336%, 2.920% at 1.25 times the power, against
+3%.

@@ -29,9 +29,13 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 010t  34e88d4       sign-off        see 010    see 010    -83.0 ps  not kept   1,216  not kept    96,082
 011p  c29c291       sign-off        -18.3 ps   -3803 ps   -24.8 ps  65,447     11,998 not kept    100,743
 011t  c29c291       sign-off        +5.3 ps    0          -77.9 ps  not kept   1,582  not kept    82,197
-===== ============= =============== ========== ========== ========= ========== ====== =========== ========
+012ap f4eeee5       sign-off        -78.7 ps   -1305 ps   -27.0 ps  not kept   25,348 not kept    104,546
+012at f4eeee5       detailed route  -103.3 ps  -3973 ps   +4.1 ps   0          1,600  not kept    79,332
+012bp f9c6216       sign-off        -31.3 ps   -112.5 ps  -26.1 ps  61,463     25,509 not kept    106,047
+012bt 13a4fb2       sign-off        -71.2 ps   -493.7 ps  -15.1 ps  16         1,640  not kept    83,308
+@012C@===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
-Runs 004, 010 and 011 have two rows, the partition (p) and the top (t); the top's area
+Runs 004, 010, 011 and 012 have two rows, the partition (p) and the top (t); the top's area
 counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
@@ -61,3 +65,4 @@ Records
 - ``009-partition-memory-pins-spread.rst``
 - ``010-first-full-pass.rst``
 - ``011-hold-grid-and-scan-order.rst``
+- ``012-views-on-extracted-wires.rst``

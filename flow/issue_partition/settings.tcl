@@ -5,7 +5,8 @@ set start_utilization 0.62
 set aspect_ratio [expr {270.0 / 200.0}]
 set grid_x 1.728
 set grid_y 8.64
-set outline {}
+# Fixed at RTL freeze, as the starting utilization of 62% sized it from the frozen RTL's cells
+set outline {205.632 285.120}
 set west_gap 3.456
 set east_strip 15.552
 set channel_width 25.0
