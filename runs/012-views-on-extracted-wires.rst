@@ -113,30 +113,35 @@ Runs
 Each trial ran the partition from the tree stage (four threads; the last one
 eight) and the top from synthesis on the new views.
 
-========================== ============ ============ ============ ============
-Figure                     012a         012b         012c         Run 011
-========================== ============ ============ ============ ============
-Partition flow commit      f4eeee5      f9c6216      ce5a88d      c29c291
-Partition global route     -213.8 ps    -168.6 ps    -174.0 ps    -84.7 ps
-Partition overflow         47% of die   61,463       @OVF@        65,447
-Router violations          25,348       25,509       @DRC@        11,998
-Partition setup, sign-off  -78.7 ps      -31.3 ps     @SETUP@      -18.3 ps
-Partition hold FF          -27.0 ps     -26.1 ps     @HOLD@       -24.8 ps
-Partition slew, SS         730, 1.81 ns 310, 0.57 ns @SLEW@       295, 1.86 ns
-Top flow commit            f4eeee5      13a4fb2      not run      c29c291
-Top router violations      1,600        1,640                     1,582
-Top setup, sign-off        not run      -71.2 ps                  see 011
-Top hold, sign-off         not run      SS met, FF -15.1 ps       SS -77.9 ps
-Top slew, SS               not run      2 pins, 0.36 ns           155, 0.85 ns
-Flat setup / hold, slow    -93.7/-16.6  -74.8/+4.8                -147.3/-71.6
-Flat hold, fast            not run      -34.9 ps                  not run
-========================== ============ ============ ============ ============
+========================= ============ ============ ============ ============
+Figure                    012a         012b         012c         Run 011
+========================= ============ ============ ============ ============
+Partition flow commit     f4eeee5      f9c6216      ce5a88d      c29c291
+Partition global route    -213.8 ps    -168.6 ps    -174.0 ps    -84.7 ps
+Partition overflow        47% of die   61,463       61,463       65,447
+Router violations         25,348       25,509       25,247       11,998
+Partition setup, sign-off -78.7 ps     -31.3 ps     -56.5 ps     -18.3 ps
+Partition hold FF         -27.0 ps     -26.1 ps     -25.3 ps     -24.8 ps
+Partition slew, SS        730, 1.81 ns 310, 0.57 ns 256, 0.43 ns 295, 1.86 ns
+Top flow commit           f4eeee5      13a4fb2      not run      c29c291
+Top router violations     1,600        1,640                     1,582
+Top setup, sign-off       not run      -71.2 ps                  see 011
+Top hold, sign-off        not run      FF -15.1 ps               SS -77.9 ps
+Top slew, SS              not run      2, 0.36 ns                155, 0.85 ns
+Flat slow, setup/hold     -93.7/-16.6  -74.8/+4.8                -147.3/-71.6
+Flat fast, hold           not run      -34.9 ps                  not run
+========================= ============ ============ ============ ============
 
-The router stopped each partition route after five rounds, judging that the
-layout would not close, where run 011's ran 18 rounds in 45 minutes: the
-router's own count is not comparable between them, and no partition route
-here is worth repairing. Timing at the partition's sign-off improved from
-012a to 012b with the repair of the SE nets. The top's remaining misses are
+The top's hold at the slow corner is met in 012b. The router stopped each
+partition route after five rounds, judging that the layout would not close,
+where run 011's ran 18 rounds in 45 minutes: the router's own count is not
+comparable between them, and no partition route here is worth repairing.
+Timing at the partition's sign-off improved from 012a to 012b with the repair
+of the SE nets. The slew repair at global route (012c) took the partition's
+slew misses from 310 to 256 pins and 0.43 ns, but setup fell back to -56.5 ps
+(189 endpoints), and SE pins of plain flops lead the list again, since the
+stage repairs with ``scan_en`` still under case analysis. 012c was judged on
+the partition alone; the top was not rebuilt on it. The top's remaining misses are
 ``opnd0_ready`` into ``u_partition0`` (-71.2 ps), the partition's own
 register paths seen as its clock pin's minimum period (-26.3 ps), and hold at
 the fast corner on writeback inputs that run straight into the partitions
@@ -160,7 +165,7 @@ Sign-off ran in part on run 012: slack, electrical and routing on both
 levels, and lvs on the top (@TOPLVS@). drc, the timing audit, power, ir and
 the function checks were not run on run 012's layouts; their figures are run
 011's. The equivalence of both routed netlists of 012b with the RTL was proven
-(@EQ@), after the copy of the top's netlist was changed to keep the
+(``build/checks/equivalence``, exit 0 at both levels), after the copy of the top's netlist was changed to keep the
 partitions' scan pins, which the RTL now stitches: with the old copy the spine
 flop after ``u_partition5`` had an undriven SI net, and the proof was
 rejected. Flat timing ran at both corners on 012b, the other own checks did

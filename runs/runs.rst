@@ -33,7 +33,8 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 012at f4eeee5       detailed route  -103.3 ps  -3973 ps   +4.1 ps   0          1,600  not kept    79,332
 012bp f9c6216       sign-off        -31.3 ps   -112.5 ps  -26.1 ps  61,463     25,509 not kept    106,047
 012bt 13a4fb2       sign-off        -71.2 ps   -493.7 ps  -15.1 ps  16         1,640  not kept    83,308
-@012C@===== ============= =============== ========== ========== ========= ========== ====== =========== ========
+012cp ce5a88d       sign-off        -56.5 ps   -1617 ps   -25.3 ps  61,463     25,247 not kept    106,427
+===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011 and 012 have two rows, the partition (p) and the top (t); the top's area
 counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too

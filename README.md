@@ -23,8 +23,9 @@ mirrored partitions one width off; the merge is fixed since commit `13a4fb2`.
 Whole sign-off runs come from run 011 (`runs/011-hold-grid-and-scan-order.rst`,
 flow of commit `c29c291`; the top's whole run was made on the same layout with
 the configuration of commit `5122601`). Partial sign-off runs and own checks
-marked 012 come from run 012 (`runs/012-views-on-extracted-wires.rst`),
-partition of commit `f9c6216` and top of commit `13a4fb2`. Earlier runs are in
+marked 012 come from run 012 (`runs/012-views-on-extracted-wires.rst`): trial
+012b (partition of commit `f9c6216`, top of commit `13a4fb2`) and trial 012c
+(partition of commit `ce5a88d`, the flow as it stands). Earlier runs are in
 `runs/runs.rst`.
 
 | Target | Goal | Measured | Run | State |
@@ -37,12 +38,12 @@ partition of commit `f9c6216` and top of commit `13a4fb2`. Earlier runs are in
 | SLVT share | at most 35% | 23.3% partition, 11.3% top (final layouts) | 011 | met |
 | Partition start utilization | 62% | 62.2%, outline 205.632 x 285.120 um; 69.8% final | 011 | met |
 | Row channels | at most 12 um | 8.64 um | 011 | met |
-| Partition setup, slow corner | 0 ps or better | -31.3 ps, 21 endpoints (sign-off) | 012 | open |
-| Partition hold, all corners and modes | 0 ps or better | -26.1 ps at FF, 811 endpoints, SRAM data inputs; SS met | 012 | open |
-| Partition slew and load | sign-off's limits | 310 pins over at SS, worst 0.57 ns at hold cells; SE pins met | 012 | open |
-| Top timing | 0 ps or better | setup -71.2 ps (`opnd0_ready` into a partition), hold at SS met, -15.1 ps at FF (sign-off); run 011: hold -77.9 ps | 012 | open |
-| Flat timing | 0 ps or better | slow: setup -74.8 ps, hold +4.8 ps; fast: hold -34.9 ps | 012 | open |
-| Detailed routing | no violation | partition 25,509, top 1,640 router violations left | 012 | open |
+| Partition setup, slow corner | 0 ps or better | -56.5 ps, 189 endpoints (sign-off; -31.3 ps in 012b) | 012c | open |
+| Partition hold, all corners and modes | 0 ps or better | -25.3 ps at FF, 694 endpoints, SRAM inputs; SS met | 012c | open |
+| Partition slew and load | sign-off's limits | 256 pins over at SS, worst 0.43 ns; 5 over the load limit | 012c | open |
+| Top timing | 0 ps or better | setup -71.2 ps (`opnd0_ready` into a partition), hold at SS met, -15.1 ps at FF (sign-off); run 011: hold -77.9 ps | 012b | open |
+| Flat timing | 0 ps or better | slow: setup -74.8 ps, hold +4.8 ps; fast: hold -34.9 ps | 012b | open |
+| Detailed routing | no violation | partition 25,247 (012c), top 1,640 (012b) router violations left | 012 | open |
 | Partition static IR drop | at most 0.5% | 0.45% VDD, 0.39% VSS at 90.9 mW | 011 | met |
 | Top IR drop, from the bump pads | at most 1.9% | 1.89% VDD, 1.77% VSS at 582.9 mW | 011 | met, with 0.01% to spare |
 | IR drop of both levels at 1.25 times the workload | at most 3% | 2.92% (0.450% + 1.886%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 011 | met |
@@ -69,23 +70,25 @@ design figures on the final layouts. Both levels have had a whole sign-off run
 Open, each with its row in `signoff/pending`:
 
 - Routing. The partition's global route leaves 46% of the die over capacity
-  and the router stops after five rounds with 25,509 violations (run 012), so
+  and the router stops after five rounds with 25,247 violations (run 012), so
   DRC and LVS fail. The congestion lies in the two channels, whose SRAM pins
   fill every M4 track over 15 um of each macro edge, and on M6, which carries
   the west lanes over the SRAM columns. The grid that meets IR costs room too,
   but no sparser grid met 0.5% (`make grid-estimate`, run 012). The floorplan
   or the channels' logic has to change.
-- Timing. The partition misses setup by 31.3 ps and hold at the fast corner by
-  26.1 ps on the SRAM data inputs. With corrected views the top's hold is met
+- Timing. The partition misses setup by 56.5 ps (31.3 ps before the slew
+  repair at global route) and hold at the fast corner by 25.3 ps at the SRAM
+  inputs. With corrected views the top's hold is met
   at the slow corner, and its misses are budget questions between the levels:
   input ports into clock gate enables and straight into partitions, partition
   outputs into spine registers, and the cluster's memory-request outputs
   (flat timing). Hold at the fast corner misses on writeback inputs that go
   straight into the partitions.
 - Slew and load. The tree stage now repairs `scan_en` and `test_mode` nets to
-  320 ps, which cleared the clock gates' SE pins; hold cells that drive long
-  wires remain (run 012), and the global-route stage repairs them since commit
-  `ce5a88d`, judged at global route only.
+  320 ps, which cleared the clock gates' SE pins at both levels (top: 2 pins
+  over, 0.36 ns). The global-route stage repairs slew after hold repair since
+  commit `ce5a88d`, which left 256 partition pins over (0.43 ns), SE pins of
+  plain flops among them, since that repair still sees `scan_en` as constant.
 - The top's whole run of run 011 judged a GDS with misplaced mirrored
   partitions, so its DRC and LVS figures are void; the timing audit timed out
   after 120 minutes (patience 4 since), and the run was made without
