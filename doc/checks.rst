@@ -285,9 +285,10 @@ recipe and files are in ``tools/``, since they hold the checker's own
 options. Synthesis is run once more with its inner stages, which guide the
 proof and give the flow's own netlist when the RTL is unchanged. The
 reference leaves out the scan outputs, and so does a copy of the netlist, in
-which the partitions' scan pins at the top are tied as the RTL ties them.
+which the chain links through the partitions stay as the RTL stitches them.
 The proof holds ``scan_en`` and ``test_mode`` at 0. Only a proof passes: a
-difference or an unfinished search fails.
+difference or an unfinished search fails. CI routes both levels, each route
+bounded to 15 minutes, and proves both routed netlists.
 
 Bad inputs
 ----------

@@ -16,7 +16,8 @@ Views timed without wires
 step, the detailed-route report and the ECO report extracted without it, so
 they timed the layout with no wires at all. In the views session the
 partition's registers read a mean clock tree delay of 265.5 ps, against
-453.9 ps from the final SPEF of the same layout. The Liberty views thus
+453.9 ps from the final SPEF of the same layout (and 452.6 ps in the views
+session of run 012a, which extracts for the timer). The Liberty views thus
 promised a partition whose registers are clocked 190 ps earlier than they
 are, the top's tree builder hung the partitions' clock pins to match, and
 flat timing found the difference.
@@ -25,7 +26,7 @@ flat timing found the difference.
 
    [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction; -for_timing brings it at once.
    report: mean register tree delay 265.5 ps over 20655 registers      (views session, run 011)
-   MEAN 453.89 20655                                                    (same layout, final SPEF, or -for_timing)
+   report: mean register tree delay 452.6 ps over 20655 registers      (views session with -for_timing, run 012a)
 
 All three stages now extract with ``-for_timing``. The views step also writes
 the partition's mean register tree delay, and the top's tree stage adds
@@ -40,9 +41,8 @@ took the spine to 865.6 ps. Hold was met at global route (+7.0 ps, against
 -84.7 ps after the tree of run 011), and setup missed by 128 ps instead.
 Three kinds of path missed:
 
-- Chain links from a partition's ``scan_out`` to a spine flop's SI pin, timed
-  at the func period because the flow leaves ``scan_en`` free (-175 ps after
-  the tree). No flop captures SI with ``scan_en`` low, so setup through those
+- Chain links from a partition's ``scan_out`` to a spine flop's SI pin, which
+  the flow timed at the func period (-175 ps after the tree). No flop captures SI with ``scan_en`` low, so setup through those
   pins is now false in func, with its proof in the constraints document.
 - Input ports into clock gate enables (``op_valid`` to
   ``u_distributor.u_next_gate``, -122 ps), and ports straight into a

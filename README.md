@@ -101,7 +101,9 @@ Open, each with its row in `signoff/pending`:
 You need the installed `signoff` command, and the team's tools listed in
 `tools/README.rst`.
 
-- `make ci` is the test command that CI runs.
+- `make ci` is the test command that CI runs. It synthesizes and places both
+  levels, routes them with each route bounded to 15 minutes, and proves both
+  routed netlists equal to the RTL (about two hours on eight threads).
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
 - `make grid-estimate GRID=scripts/grids/NAME.tcl` compares partition power
