@@ -161,8 +161,17 @@ the fast corner on writeback inputs that run straight into the partitions
 Checks
 ------
 
-Sign-off ran in part on run 012: slack, electrical and routing on both
-levels, and lvs on the top (@TOPLVS@). drc, the timing audit, power, ir and
+Sign-off ran in part on run 012: slack and electrical on both levels. The
+top's run with routing and lvs (``-j 3``) was killed by the kernel when its
+process reached 46 GB, and lvs alone (``-j 1``) again at 49 GB after 25
+minutes: with the six partitions now in place in the GDS, the cluster's lvs
+does not fit in the machine's 48 GB. Run 011's whole run had stopped its lvs
+at the misplaced copies, before tracing. The routing check of the partition's
+012b layout failed on the router's violations as in run 011.
+
+::
+
+   [88347.587070] Out of memory: Killed process 22464 (python3) total-vm:53690212kB, anon-rss:49003292kB drc, the timing audit, power, ir and
 the function checks were not run on run 012's layouts; their figures are run
 011's. The equivalence of both routed netlists of 012b with the RTL was proven
 (``build/checks/equivalence``, exit 0 at both levels), after the copy of the top's netlist was changed to keep the

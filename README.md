@@ -93,6 +93,10 @@ Open, each with its row in `signoff/pending`:
   partitions, so its DRC and LVS figures are void; the timing audit timed out
   after 120 minutes (patience 4 since), and the run was made without
   `--record`, so `runs/signoff.csv` has no top row.
+- The cluster's lvs does not fit in the machine's 48 GB now that the GDS
+  holds the six partitions in place: the check alone was killed at 49 GB
+  (run 012). The merge's own check of each partition copy's place stands in
+  for placement only.
 - The partition has 57,211 logic cells, 17% over the planned 49,000, with
   LANES at 16. LANES = 8 elaborates but does not work.
 
