@@ -141,7 +141,10 @@ of the SE nets. The slew repair at global route (012c) took the partition's
 slew misses from 310 to 256 pins and 0.43 ns, but setup fell back to -56.5 ps
 (189 endpoints), and SE pins of plain flops lead the list again, since the
 stage repairs with ``scan_en`` still under case analysis. 012c was judged on
-the partition alone; the top was not rebuilt on it. The top's remaining misses are
+the partition alone; the top was not rebuilt on it. Lifting the case analysis
+for that repair too (commit ``7f01f87``) ended the partition's global route with no
+SE pin over 320 ps, 80 other pins over (worst 511 ps), setup -148.2 ps and hold
++18.5 ps; that change was judged at global route only. The top's remaining misses are
 ``opnd0_ready`` into ``u_partition0`` (-71.2 ps), the partition's own
 register paths seen as its clock pin's minimum period (-26.3 ps), and hold at
 the fast corner on writeback inputs that run straight into the partitions
