@@ -168,4 +168,4 @@ $(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_
 # make grid-estimate GRID=scripts/grids/NAME.tcl [STAGE=10_eco] [ROUTE=1]
 grid-estimate:
 	env LEVEL=issue_partition BUILD_DIR=$(BUILD)/issue_partition STAGE=$(or $(STAGE),10_eco) GRID=$(GRID) ROUTE=$(ROUTE) \
-	  $(PLACE_AND_ROUTE) scripts/grid_estimate.tcl 2>&1 | tee $(BUILD)/issue_partition/logs/grid_estimate.log | grep -E '^grid_estimate|GRT-90|^(M[2-6]|Total) '
+	  $(PLACE_AND_ROUTE) scripts/grid_estimate.tcl 2>&1 | tee $(BUILD)/issue_partition/logs/grid_estimate.log | grep -E '^grid_estimate|^(M[2-6]|Total) '

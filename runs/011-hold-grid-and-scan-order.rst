@@ -58,8 +58,10 @@ with 11,998 violations, against 3,365 in run 010.
 
 ::
 
-   [WARNING DRT-9910] 11998 violations are left after 18 rounds; this call does not close the route.
    report: 9_detail_route setup WNS 66.3 ps, TNS 0.0 ps, hold WNS -53.6 ps
+
+That report was timed without wires, as run 012 found; sign-off's figures
+below are the measured ones.
 
 Top clock experiments
 ---------------------

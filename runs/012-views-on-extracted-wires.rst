@@ -22,9 +22,10 @@ promised a partition whose registers are clocked 190 ps earlier than they
 are, the top's tree builder hung the partitions' clock pins to match, and
 flat timing found the difference.
 
+The tool's own log line is kept in ``tools/log_excerpts.rst``.
+
 ::
 
-   [INFO LPN-0014] Timing and power see no wires until write_spef and read_spef bring them this extraction; -for_timing brings it at once.
    report: mean register tree delay 265.5 ps over 20655 registers      (views session, run 011)
    report: mean register tree delay 452.6 ps over 20655 registers      (views session with -for_timing, run 012a)
 
