@@ -24,16 +24,18 @@ set_dont_use {HB*}
 # Repair slew and load to sign-off's limit, since hold cells drive long wires (run 012: 0.57 ns at SS),
 # with scan_en and test_mode free as in the tree stage, then hold again, since that repair sizes hold
 # cells up (run 012: hold -52 ps without this round)
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
-set_max_transition $max_slew [current_design]
-estimate_parasitics -global_routing
-repair_design
-recenter_ports
-estimate_parasitics -global_routing
-unset_dont_use {HB*}
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use {HB*}
+if {$slew_repair_after_hold} {
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports test_mode]
+  set_max_transition $max_slew [current_design]
+  estimate_parasitics -global_routing
+  repair_design
+  recenter_ports
+  estimate_parasitics -global_routing
+  unset_dont_use {HB*}
+  repair_timing -hold -hold_margin $hold_margin
+  set_dont_use {HB*}
+}
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

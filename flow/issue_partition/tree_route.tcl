@@ -8,6 +8,8 @@ set hold_margin 5
 set max_slew 320
 
 # Global route
+# Repair slew after hold repair, as judged on run 012's partition
+set slew_repair_after_hold 1
 # Pin access takes tracks on M2 and M3, so only those keep a large reserve
 set routing_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
 

@@ -86,8 +86,8 @@ Open, each with its row in `signoff/pending`:
   straight into the partitions.
 - Slew and load. The tree stage now repairs `scan_en` and `test_mode` nets to
   320 ps, which cleared the clock gates' SE pins at both levels (top: 2 pins
-  over, 0.36 ns). The global-route stage repairs slew after hold repair since
-  commit `ce5a88d`, which left 256 partition pins over (0.43 ns), SE pins of
+  over, 0.36 ns). The partition's global-route stage repairs slew after hold
+  repair since commit `ce5a88d`, which left 256 partition pins over (0.43 ns), SE pins of
   plain flops among them, since that repair still saw `scan_en` as constant.
   Since commit `7f01f87` it lifts that too, which at global route leaves no SE pin
   and 80 other pins over (worst 511 ps), not yet routed or signed off.
