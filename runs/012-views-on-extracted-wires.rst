@@ -143,9 +143,12 @@ slew misses from 310 to 256 pins and 0.43 ns, but setup fell back to -56.5 ps
 (189 endpoints), and SE pins of plain flops lead the list again, since the
 stage repairs with ``scan_en`` still under case analysis. 012c was judged on
 the partition alone; the top was not rebuilt on it. Lifting the case analysis
-for that repair too (commit ``7f01f87``) ended the partition's global route with no
-SE pin over 320 ps, 80 other pins over (worst 511 ps), setup -148.2 ps and hold
-+18.5 ps; that change was judged at global route only. The top's remaining misses are
+for that repair too (commit ``7f01f87``) ended the partition's global route
+with no SE pin over 320 ps, 80 other pins over (worst 511 ps), setup
+-148.2 ps and hold +18.5 ps; that change was judged at global route only. On
+the top it was only tried on a tree built for other views, where it added
+6,768 buffers and left hold at -73.2 ps, so it stays with the partition
+(commit ``cf1fcb0``). The top's remaining misses are
 ``opnd0_ready`` into ``u_partition0`` (-71.2 ps), the partition's own
 register paths seen as its clock pin's minimum period (-26.3 ps), and hold at
 the fast corner on writeback inputs that run straight into the partitions
@@ -175,11 +178,12 @@ at the misplaced copies, before tracing. The routing check of the partition's
 
 ::
 
-   [88347.587070] Out of memory: Killed process 22464 (python3) total-vm:53690212kB, anon-rss:49003292kB drc, the timing audit, power, ir and
-the function checks were not run on run 012's layouts; their figures are run
-011's. The equivalence of both routed netlists of 012b with the RTL was proven
-(``build/checks/equivalence``, exit 0 at both levels), after the copy of the top's netlist was changed to keep the
-partitions' scan pins, which the RTL now stitches: with the old copy the spine
+   [88347.587070] Out of memory: Killed process 22464 (python3) total-vm:53690212kB, anon-rss:49003292kB
+
+drc, the timing audit, power, ir and the function checks were not run on run
+012's layouts; their figures are run 011's. The equivalence of both routed
+netlists of 012b with the RTL was proven (exit 0 at both levels), after the
+copy of the top's netlist was changed to keep the partitions' scan pins, which the RTL now stitches: with the old copy the spine
 flop after ``u_partition5`` had an undriven SI net, and the proof was
 rejected. Flat timing ran at both corners on 012b, the other own checks did
 not run on run 012.
