@@ -109,8 +109,8 @@ You need the installed `signoff` command, and the team's tools listed in
 
 - `make ci` is the test command that CI runs. It synthesizes and places both
   levels, routes them with each route bounded to 15 minutes, and proves both
-  routed netlists equal to the RTL (44 minutes on eight threads, from a clean
-  clone at commit `e08b198`).
+  routed netlists equal to the RTL (48 minutes on eight threads, from a clean
+  clone at commit `cf1fcb0`).
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
 - `make grid-estimate GRID=scripts/grids/NAME.tcl` compares partition power
