@@ -141,7 +141,11 @@ $$($(1)_DIR)/check_floorplan.rpt: $$($(1)_DIR)/6_detail_place.odb scripts/check_
 $$($(1)_DIR)/$(1)_placed.png: $$($(1)_DIR)/6_detail_place.odb flow/picture.tcl
 	env LEVEL=$(1) BUILD_DIR=$$($(1)_DIR) STAGE=6_detail_place $$(LAYOUT_VIEWER) flow/picture.tcl > $$($(1)_DIR)/logs/picture.log 2>&1
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-picture
+# Heat map of the global router's congestion report
+$$($(1)_DIR)/reports/8_congestion.png: $$($(1)_DIR)/8_global_route.odb scripts/congestion_map.py
+	python3 scripts/congestion_map.py $$($(1)_DIR)/reports/8_congestion.rpt $$($(1)_DIR)/8_global_route.def $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-pdn $(1)-place $(1)-cts $(1)-groute $(1)-route $(1)-eco $(1)-final $(1)-check $(1)-picture $(1)-congestion
 $(1)-synth: $$($(1)_DIR)/1_synth.v
 $(1)-floorplan: $$($(1)_DIR)/2_floorplan.odb
 $(1)-pdn: $$($(1)_DIR)/3_pdn.odb
@@ -153,6 +157,7 @@ $(1)-eco: $$($(1)_DIR)/10_eco.odb
 $(1)-final: $$($(1)_DIR)/final/$(1).gds
 $(1)-check: $$($(1)_DIR)/check_floorplan.rpt
 $(1)-picture: $$($(1)_DIR)/$(1)_placed.png
+$(1)-congestion: $$($(1)_DIR)/reports/8_congestion.png
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
