@@ -50,10 +50,19 @@ of run 004 gave 205.632 x 285.120 um at 61.7%. The outline is written into ``flo
 (``outline``) once the RTL is frozen, and then stays fixed.
 
 The outline must also hold the bank array. Across, that is a gap of 3.456 um
-at the outer edge, four SRAM columns of 33.25 um, two channels of 25 um and a
-strip of 15.552 um at the inner edge, 202.0 um in all. Up, it is four SRAMs at
-a pitch of 47.52 um and a token queue with its halos above and below, 254.0 um
-in all. The script takes the larger of the two sizes in each direction.
+at the outer edge, four SRAM columns of 33.25 um, two channels of 32.4 um and a
+strip of at least 3.456 um at the inner edge, 204.7 um in all (the columns'
+origins are rounded up to the 0.432 um grid, which leaves 4.3 um at the inner
+edge of the fixed outline). Up, it is four SRAMs at a pitch of 49.68 um and a
+token queue with its halos above and below, 260.5 um in all. The script takes
+the larger of the two sizes in each direction.
+
+The channels were 25 um wide, with a 15.552 um strip at the inner edge and
+the SRAMs 47.52 um apart, until run 013. Global routing then left 61,463
+track edges over capacity and the router 25,247 violations; moving the inner
+strip's width into the two channels and opening a 2.88 um gap between the
+SRAMs of a column took that to 18,660 and 7,430 (run 013, where each change is
+also given alone).
 
 Partition placement
 -------------------
@@ -62,7 +71,7 @@ The register file is split by lanes. The SRAMs of lanes 0 to 7 (bits 0 to 255
 of every row, the ``g_half[0]`` macro of each pair) stand in the west pair of
 columns, and those of lanes 8 to 15 in the east pair. The SRAM pins are all on
 the left edge (M4), so the west column of each pair is mirrored (MY) and the
-east column is upright (R0). Both columns then face the 25 um channel between
+east column is upright (R0). Both columns then face the 32.4 um channel between
 them, which holds the bank crossbar and the collectors of those lanes. The two
 pairs stand back to back, with no channel between them.
 
@@ -75,8 +84,11 @@ Column            Lane half    Orientation   Faces
 3 (east)          lanes 8-15   R0            the east channel
 ================= ============ ============= ===========================
 
-Four SRAMs stand in each column at a pitch of 47.52 um (22 rows of 2.16 um),
-which leaves 0.72 um between them and keeps every origin on the row grid.
+Four SRAMs stand in each column at a pitch of 49.68 um (23 rows of 2.16 um),
+which leaves 2.88 um between them and keeps every origin on the row grid.
+That gap holds no rows (the halos cover it) and carries wires across the
+column on M2 and M4 under the SRAMs' pins, where a gap of 0.72 um had drawn
+more wires than it has tracks.
 Macro origins sit on a 0.432 um grid across (a multiple of the 48 nm M4 track
 and the 54 nm site) and a 2.16 um grid up, so every SRAM pin lies on an M4
 track. Every macro has a 2.16 um halo that is kept free of rows.

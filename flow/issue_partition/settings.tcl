@@ -8,9 +8,9 @@ set grid_y 8.64
 # Fixed at RTL freeze, as the starting utilization of 62% sized it from the frozen RTL's cells
 set outline {205.632 285.120}
 set west_gap 3.456
-set east_strip 15.552
-set channel_width 25.0
-set macro_pitch_y 47.52
+set east_strip 3.456
+set channel_width 32.4
+set macro_pitch_y 49.68
 set macro_halo 2.16
 set regfile_half_regexp {g_half\[(\d)\]}
 set op_buffer_pattern {*u_op_buffer*}
