@@ -1,19 +1,38 @@
 name,figure,value
+angolar_isu,bench_idle_end_ns,1594.8
+angolar_isu,bench_idle_start_ns,684.8
+angolar_isu,bench_issue_rows_per_cycle,0.9995
+angolar_isu,bench_pop_rows_per_cycle,0.3333
+angolar_isu,bench_workload_end_ns,2311.9
+angolar_isu,bench_workload_start_ns,491.9
+angolar_isu,cell_area_um2,10117.7
+angolar_isu,core_area_um2,458259
+angolar_isu,die_area_um2,458259
+angolar_isu,excepted_endpoints,806
+angolar_isu,exceptions,13
+angolar_isu,hold_slack_ns,-0.02201
+angolar_isu,max_delays_ns,0.909
+angolar_isu,period_ns,0.909
+angolar_isu,power_mw,587.126
+angolar_isu,setup_slack_ns,-0.056133
+angolar_isu,synth_cells,33736
+angolar_isu,timed_endpoints,100472
+angolar_isu,wire_length_um,2.62682e+06
 issue_partition,bench_idle_end_ns,1594.8
 issue_partition,bench_idle_start_ns,684.8
 issue_partition,bench_issue_rows_per_cycle,0.9995
 issue_partition,bench_pop_rows_per_cycle,0.3333
 issue_partition,bench_workload_end_ns,2311.9
 issue_partition,bench_workload_start_ns,491.9
-issue_partition,cell_area_um2,13633.5
+issue_partition,cell_area_um2,13862.8
 issue_partition,core_area_um2,58629.8
 issue_partition,die_area_um2,58629.8
 issue_partition,excepted_endpoints,32
 issue_partition,exceptions,4
-issue_partition,hold_slack_ns,-0.024838
+issue_partition,hold_slack_ns,-0.022407
 issue_partition,period_ns,0.909
-issue_partition,power_mw,90.9459
-issue_partition,setup_slack_ns,-0.018309
+issue_partition,power_mw,91.668
+issue_partition,setup_slack_ns,-0.010835
 issue_partition,synth_cells,57211
 issue_partition,timed_endpoints,98014
-issue_partition,wire_length_um,1.9151e+06
+issue_partition,wire_length_um,1.97251e+06

@@ -1,7 +1,7 @@
 # The bump pads' feed points come from scripts/bump_pads.py, which reads the bumps of the power grid stage
 include = ["signoff/angolar_isu.limits.toml", "build/power/bump_pads.toml"]
 # The timing audit of a routed level reads about 300 MB of parasitics, which outlasts the default time-out.
-# At the top it had not finished after 120 minutes at patience 2 (run 011).
+# At the top it had not finished after 120 minutes at patience 2 (run 011), and was done 145 minutes into the run at patience 4 (run 013a).
 patience = 4
 design = "design.json"
 
