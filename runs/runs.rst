@@ -34,9 +34,14 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 012bp f9c6216       sign-off        -31.3 ps   -112.5 ps  -26.1 ps  61,463     25,509 not kept    106,047
 012bt 13a4fb2       sign-off        -71.2 ps   -493.7 ps  -15.1 ps  16         1,640  not kept    83,308
 012cp ce5a88d       sign-off        -56.5 ps   -1617 ps   -25.3 ps  61,463     25,247 not kept    106,427
+013ap 7c362da       sign-off        -10.8 ps   -315 ps    -22.4 ps  61,463     24,290 40,868 um2  106,493
+013at 7c362da       sign-off        -56.1 ps   -446 ps    -22.0 ps  1          1,608  not kept    79,959
+013b  uncommitted   global route    -206.7 ps  -62059 ps  +24.4 ps  46,476     none   not kept    103,289
+013c  uncommitted   detailed route  -169.0 ps  -44285 ps  +25.7 ps  32,821     7,707  not kept    104,072
+013d  99288f2       sign-off        -123.4 ps  -23750 ps  -24.9 ps  18,660     7,430  not kept    104,215
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
-Runs 004, 010, 011 and 012 have two rows, the partition (p) and the top (t); the top's area
+Runs 004, 010, 011, 012 and 013 have two rows, the partition (p) and the top (t); the top's area
 counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
@@ -67,3 +72,4 @@ Records
 - ``010-first-full-pass.rst``
 - ``011-hold-grid-and-scan-order.rst``
 - ``012-views-on-extracted-wires.rst``
+- ``013-recorded-runs-and-wider-channels.rst``

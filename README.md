@@ -4,53 +4,53 @@ Angolar-ISU is the thread-issue cluster of a many-thread AI processor, in
 ASAP7 at 1.1 GHz: six placements of one hardened issue partition
 (`issue_partition`, 8 warps, 25 SRAMs) beside a spine of top logic
 (`angolar_isu`). Access warps fill SRAM token queues that compute warps pop
-as operands. Both levels reach GDS with router violations left. Run 012 found that the
-partition's timing views had been timed without wires, which had put the
-partitions' registers about 190 ps behind the spine's; the top is now balanced
-to corrected views and flat hold is met at the slow corner. Timing, routing,
-DRC and LVS are not closed.
+as operands. Both levels reach GDS with router violations left. The partition
+has had a whole sign-off run and the top a run of every check but lvs, both
+recorded in `runs/signoff.csv` (run 013a); neither is signed off. Since run 013 the partition's channels
+are wider and its SRAMs stand apart, which cut the router's violations by
+two thirds but lost setup, which is open.
 
 ![Routed partition](doc/images/issue_partition_routed.png)
 
 The routed partition of run 012b, drawn from its DEF with every routing layer
 (M6 in cyan), over the four SRAM columns. The routed cluster of run 012b,
 with the six partitions beside the spine, is in
-`doc/images/angolar_isu_routed.png`. Run 011's cluster GDS has the three
-mirrored partitions one width off; the merge is fixed since commit `13a4fb2`.
+`doc/images/angolar_isu_routed.png`. The global router's congestion of runs
+013a and 013d (the present floorplan) is drawn in
+`doc/images/issue_partition_congestion_013a.png` and `..._013d.png`.
 
 ## Targets and measured results
 
-Whole sign-off runs come from run 011 (`runs/011-hold-grid-and-scan-order.rst`,
-flow of commit `c29c291`; the top's whole run was made on the same layout with
-the configuration of commit `5122601`). Partial sign-off runs and own checks
-marked 012 come from run 012 (`runs/012-views-on-extracted-wires.rst`): trial
-012b (partition of commit `f9c6216`, top of commit `13a4fb2`) and trial 012c
-(partition of commit `ce5a88d`, the flow as it stands). Earlier runs are in
-`runs/runs.rst`.
+The figures come from run 013 (`runs/013-recorded-runs-and-wider-channels.rst`)
+unless the Run column says otherwise. Trial 013a built both levels with the
+flow of commit `7c362da` and ran `signoff` on both with `--record`: the
+partition whole, the top with every check but lvs (see below). Trial 013d is
+the partition of commit `99288f2`, the floorplan as it stands, signed off for
+timing and slew only. Earlier runs are in `runs/runs.rst`.
 
 | Target | Goal | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL and gate netlist) | 011 | met |
-| Testbench, 12 runs | all pass | 12 pass (sign-off bench and gatesim, both levels) | 011 | met |
-| Coverage, lines and branches | 90% | 99.6% top, 99.1% / 99.0% partition | 011 | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 16, top 26 and 19 | 011 | met |
-| Partition cells at synthesis | about 49,000 | 57,211 logic cells | 011 | recorded, over the estimate |
-| SLVT share | at most 35% | 23.3% partition, 11.3% top (final layouts) | 011 | met |
-| Partition start utilization | 62% | 62.2%, outline 205.632 x 285.120 um; 69.8% final | 011 | met |
-| Row channels | at most 12 um | 8.64 um | 011 | met |
-| Partition setup, slow corner | 0 ps or better | -56.5 ps, 189 endpoints (sign-off; -31.3 ps in 012b) | 012c | open |
-| Partition hold, all corners and modes | 0 ps or better | -25.3 ps at FF, 694 endpoints, SRAM inputs; SS met | 012c | open |
-| Partition slew and load | sign-off's limits | 256 pins over at SS, worst 0.43 ns; 5 over the load limit | 012c | open |
-| Top timing | 0 ps or better | setup -71.2 ps (`opnd0_ready` into a partition), hold at SS met, -15.1 ps at FF (sign-off); run 011: hold -77.9 ps | 012b | open |
-| Flat timing | 0 ps or better | slow: setup -74.8 ps, hold +4.8 ps; fast: hold -34.9 ps | 012b | open |
-| Detailed routing | no violation | partition 25,247 (012c), top 1,640 (012b) router violations left | 012 | open |
-| Partition static IR drop | at most 0.5% | 0.45% VDD, 0.39% VSS at 90.9 mW | 011 | met |
-| Top IR drop, from the bump pads | at most 1.9% | 1.89% VDD, 1.77% VSS at 582.9 mW | 011 | met, with 0.01% to spare |
-| IR drop of both levels at 1.25 times the workload | at most 3% | 2.92% (0.450% + 1.886%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 011 | met |
-| Idle power | at most 15% of the workload | 2.8% (cluster 10.8 mW against 377.9 mW) | 011 | met |
-| Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | 011 | met |
-| Equivalence of the routed netlists (eqcheck) | equal | both levels equal to the RTL | 011 | met |
-| SIGNOFF PASS, both levels | pass | not signed off | 011 | open |
+| Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL and gate netlist) | 013a | met |
+| Testbench | all pass | 12 runs pass on the RTL, the synthesized and the final netlist, both levels | 013a | met |
+| Coverage, lines and branches | 90% | partition 99.1% / 99.0%, top 99.6% / 99.6% | 013a | met |
+| Mutants | 26 of 30, 14 of 20 in control | partition 26 and 16, top 26 and 19 | 013a | met |
+| Partition cells at synthesis | about 49,000 | 57,211 logic cells | 013a | recorded, over the estimate |
+| SLVT share | at most 35% | 22.1% partition, 10.5% top (final layouts) | 013a | met |
+| Partition start utilization | 62% | 62.2%, outline 205.632 x 285.120 um; 70.2% final | 013a | met |
+| Row channels | at most 12 um | 8.64 um | 013a | met |
+| Partition setup, slow corner | 0 ps or better | -10.8 ps, 104 endpoints (`mreq_ready` into the request queue); -123.4 ps with the present floorplan | 013a, 013d | open |
+| Partition hold, all corners and modes | 0 ps or better | -22.4 ps at FF, 659 endpoints, SRAM write data inputs; SS met | 013a | open |
+| Partition slew and load | sign-off's limits | 27 pins over at SS, worst 0.45 ns; 5 over the load limit; one clock pin 0.4 ps over 60 ps at TT | 013a | open |
+| Top timing | 0 ps or better | setup -56.1 ps (`opnd2_ready` into a partition), partition clock pin 16.5 ps short of its minimum period, hold -4.0 ps at SS (2 endpoints), -22.0 ps at FF (639, writeback inputs into the partitions) | 013a | open |
+| Flat timing | 0 ps or better | slow: setup -72.5 ps (partition outputs `opnd*_op`), hold +1.5 ps; fast: setup +162.3 ps, hold -19.6 ps (token queue SRAM address inside the partitions) | 013a | open |
+| Detailed routing | no violation | partition 24,290 (013a), 7,430 with the present floorplan (013d); top 1,608 (013a) router violations left | 013 | open |
+| Partition static IR drop | at most 0.5% | 0.389% VDD, 0.521% VSS at 91.7 mW | 013a | open |
+| Top IR drop, from the bump pads | at most 1.9% | 1.9013% VDD, 1.785% VSS at 587.1 mW | 013a | open, by 0.0013% |
+| IR drop of both levels at 1.25 times the workload | at most 3% | 3.03% (0.521% + 1.901%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 013a | open |
+| Idle power | at most 15% of the workload | 2.8% | 013a | met |
+| Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | 013a | met |
+| Equivalence of the routed netlists | equal | both levels equal to the RTL | 013a | met |
+| SIGNOFF PASS, both levels | pass | not signed off | 013a | open |
 
 ## What is closed and what is open
 
@@ -60,45 +60,50 @@ protocol models (`make model`), the RTL of both levels (frozen at commit
 12 runs pass, also on the gate netlists), coverage and mutants at both levels,
 constraints for `func` and `shift`, the flow at both levels from synthesis to
 GDS with a floorplan check, scan stitching and a timing ECO stage, the early
-sign-off checks of both placed levels, the IR drop of both levels and its
-margin, the equivalence and RTL checks, clock-domain crossings and structure
-at both levels, the timing audit of the routed partition, and the own checks
-for scan shift, reset from X, BIST and TAP, idle power, equivalence and the
-design figures on the final layouts. Both levels have had a whole sign-off run
-(run 011).
+sign-off checks of both placed levels, the equivalence and RTL checks,
+clock-domain crossings and structure at both levels, the timing audit of both
+routed levels (the top's finished within patience 4 in run 013a), and the own
+checks for scan shift, reset from X, BIST and
+TAP, idle power, equivalence and the design figures on the final layouts.
+The partition has had a whole recorded sign-off run, the top a recorded run
+of every check but lvs (run 013a).
 
 Open, each with its row in `signoff/pending`:
 
-- Routing. The partition's global route leaves 46% of the die over capacity
-  and the router stops after five rounds with 25,247 violations (run 012), so
-  DRC and LVS fail. The congestion lies in the two channels, whose SRAM pins
-  fill every M4 track over 15 um of each macro edge, and on M6, which carries
-  the west lanes over the SRAM columns. The grid that meets IR costs room too,
-  but no sparser grid met 0.5% (`make grid-estimate`, run 012). The floorplan
-  or the channels' logic has to change.
-- Timing. The partition misses setup by 56.5 ps (31.3 ps before the slew
-  repair at global route) and hold at the fast corner by 25.3 ps at the SRAM
-  inputs. With corrected views the top's hold is met
-  at the slow corner, and its misses are budget questions between the levels:
-  input ports into clock gate enables and straight into partitions, partition
-  outputs into spine registers, and the cluster's memory-request outputs
-  (flat timing). Hold at the fast corner misses on writeback inputs that go
-  straight into the partitions.
-- Slew and load. The tree stage now repairs `scan_en` and `test_mode` nets to
-  320 ps, which cleared the clock gates' SE pins at both levels (top: 2 pins
-  over, 0.36 ns). The partition's global-route stage repairs slew after hold
-  repair since commit `ce5a88d`, which left 256 partition pins over (0.43 ns), SE pins of
-  plain flops among them, since that repair still saw `scan_en` as constant.
-  Since commit `7f01f87` it lifts that too, which at global route leaves no SE pin
-  and 80 other pins over (worst 511 ps), not yet routed or signed off.
-- The top's whole run of run 011 judged a GDS with misplaced mirrored
-  partitions, so its DRC and LVS figures are void; the timing audit timed out
-  after 120 minutes (patience 4 since), and the run was made without
-  `--record`, so `runs/signoff.csv` has no top row.
-- The cluster's lvs does not fit in the machine's 48 GB now that the GDS
-  holds the six partitions in place: the check alone was killed at 49 GB
-  (run 012). The merge's own check of each partition copy's place stands in
-  for placement only.
+- Routing. With the floorplan of run 011 the partition's global route left
+  44% of the die over capacity and the router stopped with 24,290 violations
+  (run 013a). Moving the inner-edge strip into the two channels (25 to
+  32.4 um) and opening 2.88 um gaps between stacked SRAMs took global route
+  from 61,463 overflowing track edges to 18,660 and the router to 7,430
+  (run 013d; 4,485 after 17 rounds in 013e). What remains lies at the north
+  mouth of the east channel (the select logic's scoreboard) and in that
+  channel's upper half (a bank's write queue). The top's router leaves 1,608
+  violations at the partitions' pins. DRC and LVS fail at both levels.
+- Timing. With the present floorplan the partition misses setup by 123 ps:
+  the global-route stage repairs to -47 ps, and the incremental route that
+  follows detours the nets that still overflow, which costs 275 ps
+  (run 013). Hold at the fast corner misses by 22 to 25 ps at the SRAM write
+  data and token queue address inputs. The top misses at the partition
+  boundary: `opnd*_ready` into the partitions (setup) and writeback data into
+  them (hold at FF), since at SS the partitions' registers run 45 ps ahead of
+  the spine's mean and at FF 81 ps behind it; the views' minimum period at
+  the partition clock pins follows the partition's own setup miss.
+- Slew and load: 27 partition pins over 320 ps at SS (0.45 ns), 2 at the top
+  (0.34 ns); one partition clock pin at 60.4 ps against 60 ps at TT.
+- Power and IR: the partition's VSS drops 0.521% against 0.5% in run 013a's
+  placement (run 011's: 0.39%), at the north end of the west channel.
+  The top's VDD drops 1.9013% against 1.9%, so both levels together
+  reach 3.03% at 1.25 times the workload, against 3% (own check). The
+  partition of the present floorplan drops 0.404% at 88.4 mW (run 013e); the
+  top has not been run on it.
+- The cluster's lvs does not fit in the machine: in the whole run of 013a the
+  command's own process reached 42.6 GB resident (77 GB virtual) with a
+  32 GB swap file added and was killed by the kernel after 39 minutes, which
+  ended the run without a report. The top's recorded run therefore leaves
+  lvs out. Sign-off takes a block of the project's own as checked once its
+  own run has passed drc and lvs on the same GDS (`signoff help decks`);
+  until the partition's do, the merge's check of each partition copy's place
+  stands in for placement only.
 - The partition has 57,211 logic cells, 17% over the planned 49,000, with
   LANES at 16. LANES = 8 elaborates but does not work.
 
@@ -109,9 +114,12 @@ You need the installed `signoff` command, and the team's tools listed in
 
 - `make ci` is the test command that CI runs. It synthesizes and places both
   levels, routes them with each route bounded to 15 minutes, and proves both
-  routed netlists equal to the RTL (48 minutes on eight threads, from a clean
-  clone at commit `cf1fcb0`).
+  routed netlists equal to the RTL (88 minutes on eight threads beside a
+  sign-off run, from a clean clone at commit `99288f2` with an empty HOME; 48
+  minutes on an idle machine at commit `cf1fcb0`).
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
 - `make grid-estimate GRID=scripts/grids/NAME.tcl` compares partition power
   grids by their estimated drop and global route.
+- `make LEVEL-congestion` draws the global router's congestion report as a
+  heat map (`build/LEVEL/reports/8_congestion.png`).
