@@ -6,7 +6,7 @@ stopped after five rounds with some 25,000 violations. This run rebuilt both
 levels from a clean build folder with the flow of commit ``7c362da`` and ran
 ``signoff`` whole on both, with ``--record`` (trial 013a), and then changed
 the partition's floorplan until global routing and the router came down by
-a factor of three (trials 013b to 013e). On eight threads the partition took
+a factor of three (trials 013b to 013e), and tried a hold pad at the memories (013f). On eight threads the partition took
 21 minutes from synthesis to its views and the top 12 minutes.
 
 Whole runs, trial 013a
@@ -130,6 +130,23 @@ the congestion has to fall further, before the setup misses can be mended.
    013d  slew/func/SS: 39 pins over; worst remap42715/A 0.5323 ns, u_tokens.data_q[86]$_DFF_P_/D 0.5078 ns
    013e  setup/func/SS: -0.12383 ns, mreq_ready to u_mreq_queue.out_data[514]; 920 of 46289 endpoints miss
    013e  slew/func/SS: 54 pins over; worst hold84263/Y 0.5099 ns
+
+Trial 013f tried to pad hold at the memories' inputs at the tree stage,
+where both corners are loaded: a delay cell (HB1xp67) in front of every
+SRAM and register file input whose hold slack was short of 35 ps and whose
+setup slack kept 60 ps, up to three rounds, kept through later repair
+(2,794 cells, 15 pins left for want of setup slack). At sign-off hold at the
+fast corner still missed by 23.6 ps on 468 endpoints, at the same SRAM write
+data inputs, so what routing takes from these paths is more than their
+tree-stage slack shows, and the pads are not kept. Setup came out at
+-87.2 ps (797 endpoints, 10.0 ns in all), the router at 7,221 after 18
+rounds.
+
+::
+
+   report: 2794 delay cells at memory inputs, 15 pins left short for want of setup slack
+   013f  hold/func/FF: -0.02361 ns, ...g_entry[1].data[93] to ...u_sram.u_ram/wd_in[93]; 468 of 46305 endpoints miss
+   013f  setup/func/SS: -0.087194 ns, ...u_sram.u_ram/rd_out[226] to u_mreq_queue.g_entry[0].g_slot[0].value[226]; 797 of 46289 endpoints miss
 
 The top's run
 -------------

@@ -39,6 +39,8 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 013b  uncommitted   global route    -206.7 ps  -62059 ps  +24.4 ps  46,476     none   not kept    103,289
 013c  uncommitted   detailed route  -169.0 ps  -44285 ps  +25.7 ps  32,821     7,707  not kept    104,072
 013d  99288f2       sign-off        -123.4 ps  -23750 ps  -24.9 ps  18,660     7,430  not kept    104,215
+013e  uncommitted   sign-off        -123.8 ps  -18140 ps  -22.9 ps  not kept   4,485  not kept    104,286
+013f  uncommitted   sign-off        -87.2 ps   -9981 ps   -23.6 ps  not kept   7,221  not kept    106,818
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012 and 013 have two rows, the partition (p) and the top (t); the top's area
