@@ -4,10 +4,12 @@
 Run 012 left no recorded whole run of the top, and the partition's route
 stopped after five rounds with some 25,000 violations. This run rebuilt both
 levels from a clean build folder with the flow of commit ``7c362da`` and ran
-``signoff`` whole on both, with ``--record`` (trial 013a), and then changed
-the partition's floorplan until global routing and the router came down by
-a factor of three (trials 013b to 013e), and tried a hold pad at the memories (013f). On eight threads the partition took
-21 minutes from synthesis to its views and the top 12 minutes.
+``signoff`` on both with ``--record`` (trial 013a: the partition whole, the
+top with every check but lvs, whose whole run the kernel killed), and then
+changed the partition's floorplan until global routing and the router came
+down by a factor of three (trials 013b to 013e), and tried a hold pad at the
+memories (013f). On eight threads the partition took 21 minutes from
+synthesis to its views and the top 12 minutes.
 
 Whole runs, trial 013a
 ----------------------
