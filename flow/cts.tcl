@@ -18,6 +18,11 @@ if {[info exists clock_max_skew]} {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates {*}$skew_options
 set_propagated_clock [all_clocks]
 
+# Clock the memories ahead of the registers, so that their inputs meet hold without delay cells
+if {[info exists memory_clock_lead]} {
+  source flow/memory_clock.tcl
+}
+
 # Balance the spine's registers to the hardened blocks' registers
 # The tree builder hangs each block's clock pin where the pin meets the spine's latest register, but
 # the block's registers come a whole block tree later (run 011: pins at 338 ps, block tree 467 ps,

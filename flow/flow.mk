@@ -90,7 +90,7 @@ $$($(1)_DIR)/6_detail_place.odb: $$($(1)_DIR)/stamps/detail_place
 	$$(call run_stage,$(1),detail_place)
 
 # Clock tree
-$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_detail_place.odb flow/cts.tcl $$($(1)_SETTINGS) $$($(1)_LATE) $$($(1)_TREE) FORCE
+$$($(1)_DIR)/stamps/cts: $$($(1)_DIR)/6_detail_place.odb flow/cts.tcl flow/memory_clock.tcl $$($(1)_SETTINGS) $$($(1)_LATE) $$($(1)_TREE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/7_cts.odb: $$($(1)_DIR)/stamps/cts

@@ -4,6 +4,15 @@
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
+# The memories' clock pins come this far (ps) ahead of the registers' mean at the fast corner, from a
+# branch of their own, so that SRAM and register file inputs meet their 50 ps of hold without delay cells
+set memory_clock_lead 60
+set memory_clock_pins {clk rclk wclk}
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_buffer_delay 20
+set memory_clock_reach 25
+set memory_clock_rounds 3
+set memory_clock_tolerance 10
 # Sign-off's slew limit, in ps, which the tree stage repairs to
 set max_slew 320
 
