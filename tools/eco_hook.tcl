@@ -1,0 +1,16 @@
+# Hook of the timing ECO stage (flow/eco.tcl), for laypnr
+#
+# The stage sources this file through ECO_HOOK (tools.mk). It defines two procedures that use
+# laypnr's own commands, so that the stage script keeps to OpenROAD's commands.
+
+# Repair setup and hold on extracted wires, routing again after each round
+proc eco_repair_routed {rounds hold_margin rules min_layer max_layer time_limit} {
+  repair_routed_timing -rounds $rounds -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] \
+    -route_args [list -bottom_routing_layer $min_layer -top_routing_layer $max_layer -droute_time_limit $time_limit]
+}
+
+# Report nets whose wires do not join all their pins
+proc eco_check_wiring {} {
+  check_wiring
+}
