@@ -3,6 +3,8 @@
 source flow/open.tcl
 source flow/save.tcl
 source flow/$level/eco.tcl
+# The repair and wiring check procedures, from the tools' hook
+source $::env(ECO_HOOK)
 
 set ::clock_tree_built 1
 open_stage 9_detail_route {slow fast}
@@ -12,15 +14,14 @@ set_propagated_clock [all_clocks]
 remove_fillers
 
 # Repair on extracted wires, routing each round again
-repair_routed_timing -rounds $eco_rounds -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -droute_time_limit $route_time_limit]
+eco_repair_routed $eco_rounds $hold_margin $platform/rcx_patterns.rules \
+  $min_routing_layer $max_routing_layer $route_time_limit
 
 # Fill the rows again
 filler_placement $filler_cells
 global_connect
 check_placement -verbose
-check_wiring
+eco_check_wiring
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
 recenter_ports
