@@ -23,6 +23,7 @@ set slew_repair_after_hold 1
 set routing_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
 
 # Detailed route
-# Bound the router's wall time, so that a route that does not converge ends with its violations listed
-set route_time_limit 2700
+# Bound the router's wall time, so that a route that does not converge ends with its violations listed.
+# At 2,700 s the router was still gaining and asked for 8,755 s more (trial 013e).
+set route_time_limit 9000
 
