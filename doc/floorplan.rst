@@ -125,6 +125,32 @@ layers hold. The bank array blocks M4 up to the outer edge, so the outer
 column stands 3.456 um in from the edge, and the M4 pins beside it climb to M5
 and M6 in that gap.
 
+Partition clock tree
+--------------------
+
+The tree builder drives the partition's 20,655 registers from the root gate
+and the warp and stage gates, 15 buffer levels deep and 456 to 492 ps at the
+slow corner by its own estimate. The 34 clock pins of the 16 SRAMs and 9
+register files are then moved onto an early branch of their own
+(``flow/memory_clock.tcl``). Each pin gets a buffer beside it, fed from the
+net of the same tree, below the same clock gate, whose driver stands within
+25 um and arrives at the fast corner at least 60 ps plus the new buffer's
+delay ahead of the registers' mean. Pins that still come out short are moved
+to an earlier net, a few rounds. The branch that the builder drew to the pin
+is taken out.
+
+The memories need 50 ps of hold at every input and corner, and their write
+data come from registers through a single gate. With their clock pins
+balanced to the registers, nearly every memory input needs a delay cell, and
+these stand in the channels, which global routing already finds full. With
+the early branch none does after the tree stage, and the 218 ps read starts
+early. You pay for it in setup at the memory inputs, of which the address
+paths have the least slack.
+
+The early branch must start close to the pin, because ASAP7's wires are slow.
+A buffer at a distant tree net and 100 um of M5 to the pin take some 90 ps
+with the pin's 25 fF at the end, more than the lead.
+
 Cluster outline
 ---------------
 
