@@ -138,9 +138,12 @@ proc memory_clock_candidates {root} {
   return $result
 }
 
-# The latest candidate net that still meets a target arrival, nearest the pin first
+# The latest candidate net that still meets a target arrival, nearest the pin first. A net far up the
+# tree carries every branch below it, so the search widens only when no near net is early enough, and
+# takes the earliest near net when none is.
 proc memory_clock_pick {candidates x y target} {
-  foreach reach [list $::memory_clock_reach [expr {2 * $::memory_clock_reach}] [expr {4 * $::memory_clock_reach}] 1e9] {
+  set reaches [list $::memory_clock_reach [expr {2 * $::memory_clock_reach}] [expr {4 * $::memory_clock_reach}]]
+  foreach reach $reaches {
     set best ""
     set best_arrival -1e9
     foreach candidate $candidates {
@@ -157,7 +160,19 @@ proc memory_clock_pick {candidates x y target} {
       return $best
     }
   }
-  error "memory clock: no net of the tree comes before $target ps"
+  set earliest ""
+  set earliest_arrival 1e9
+  foreach candidate $candidates {
+    lassign $candidate net driver cx cy arrival
+    if {abs($cx - $x) + abs($cy - $y) <= [lindex $reaches end] && $arrival < $earliest_arrival} {
+      set earliest $candidate
+      set earliest_arrival $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    error "memory clock: no net of the tree within [lindex $reaches end] um of ($x, $y)"
+  }
+  return $earliest
 }
 
 estimate_parasitics -placement
