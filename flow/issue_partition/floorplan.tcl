@@ -113,6 +113,9 @@ foreach half {0 1} {
 }
 
 # Token queues at the ends of the lane channels, op buffer near the inner edge
+# Each queue stands over the end of the SRAM column beside its channel, pins at the channel's edge, so that
+# the channel's mouth stays open for the wires between the channel and the band (run 014: the router's
+# worst places lay in the 15.7 um that queues inside the channel left)
 set queues {}
 set op_buffer {}
 foreach regfile [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles] {
@@ -133,10 +136,10 @@ foreach queue $queues {
   set channel [expr {$index / 4}]
   set y [expr {($index % 4) / 2 == 0 ? $north_y : $south_y}]
   if {$index % 2 == 0} {
-    set x [snap_up [lindex $channel_left $channel] 0.432]
+    set x [snap_down [expr {[lindex $channel_left $channel] - $regfile_width}] 0.432]
     set orientation MY
   } else {
-    set x [snap_down [expr {[lindex $channel_right $channel] - $regfile_width}] 0.432]
+    set x [snap_up [lindex $channel_right $channel] 0.432]
     set orientation R0
   }
   place_macro -macro_name [$queue getName] -location [list $x $y] -orientation $orientation -exact
