@@ -94,9 +94,12 @@ and the 54 nm site) and a 2.16 um grid up, so every SRAM pin lies on an M4
 track. Every macro has a 2.16 um halo that is kept free of rows.
 
 The eight token-queue register files stand at the two ends of their lanes'
-channel, two at each end, pins facing the channel, one halo away from the
-end of the bank array. Moving them 10 um further out, with a soft blockage over
-the channel mouth, made global routing worse (run 003). The op buffer stands at
+channel, two at each end, one halo away from the end of the bank array. Each
+stands over the end of the SRAM column beside the channel, with its pins at
+the channel's edge, so the whole 32.4 um mouth is left for the wires between
+the channel and the band. Inside the channel they left 15.7 um of it, where
+the router's worst places lay (run 014). Moving them 10 um further out, with a
+soft blockage over the channel mouth, made global routing worse (run 003). The op buffer stands at
 the inner edge in the north band, next to the select logic and the memory
 request registers, which the placer draws to the inner-edge pins.
 
