@@ -355,6 +355,8 @@ module angolar_isu_tb;
   int failures;
   bit watch_progress;
   bit watch_idle;
+  bit bist_expected;
+  logic [149:0] upset_srams;
   logic [2047:0] idle_snapshot;
   longint last_progress_cycle;
 
@@ -479,6 +481,8 @@ module angolar_isu_tb;
     bist_at_release = 0;
     watch_progress = 1;
     watch_idle = 0;
+    bist_expected = 0;
+    upset_srams = '0;
     watch_round_robin = 0;
     requests_in_order = 0;
     last_progress_cycle = 0;
@@ -1574,12 +1578,13 @@ module angolar_isu_tb;
     endtask
 
     // BIST through AXI, with a second start refused while it runs
-    task bist_by_axi(logic [5:0] expected, bit count_op_ready = 1);
+    task bist_by_axi(logic [5:0] expected, bit count_op_ready = 1, logic [149:0] fail_bits = '0);
       logic [31:0] status;
       bit running_seen = 0;
       int falls = op_ready_falls;
       longint started;
       op_ready_low_longest = 0;
+      bist_expected = 1;
       axi_write(ADDR_BIST_CTRL, 32'd1, 4'b0001, RESP_OKAY);
       started = cycle;
       do begin
@@ -1587,6 +1592,7 @@ module angolar_isu_tb;
         if (status[STAT_REFUSED] && !status[STAT_RUNNING] && !running_seen) begin
           fail($sformatf("BIST start through BIST_CTRL %0d cycles after the release refused with every partition parked and empty, BIST_STAT %02h",
                          started - release_cycle, status));
+          bist_expected = 0;
           return;
         end
         if (status[STAT_RUNNING] && !running_seen) begin
@@ -1595,13 +1601,16 @@ module angolar_isu_tb;
                    cycle, started, started - release_cycle);
           if (op_ready) fail("op_ready high while BIST runs");
           if (expected[STAT_REFUSED]) axi_write(ADDR_BIST_CTRL, 32'd1, 4'b0001, RESP_OKAY);
+          for (int i = 0; i < 5; i++) axi_expect(ADDR_BIST_FAIL + 12'(4 * i), 32'd0, RESP_OKAY);
         end
         if (cycle - started > 2000) begin
           fail($sformatf("BIST did not finish within 2000 cycles, BIST_STAT %02h", status));
+          bist_expected = 0;
           return;
         end
       end while (!status[STAT_DONE]);
-      bist_finished(running_seen, falls, status, expected, count_op_ready);
+      bist_expected = 0;
+      bist_finished(running_seen, falls, status, expected, count_op_ready, fail_bits);
     endtask
 
     // park warp 0 of partition 0 again after a spell unparked, so partition 0 turns idle
@@ -1651,11 +1660,13 @@ module angolar_isu_tb;
     endtask
 
     task bist_finished(bit running_seen, int falls, logic [31:0] status, logic [5:0] expected,
-                       bit count_op_ready = 1);
+                       bit count_op_ready = 1, logic [149:0] fail_bits = '0);
+      logic [159:0] fail_words = 160'(fail_bits);
       if (!running_seen) fail("BIST_STAT never showed running");
       if (status !== {26'd0, expected})
         fail($sformatf("BIST_STAT %02h at the end, expected %02h", status, expected));
-      for (int i = 0; i < 5; i++) axi_expect(ADDR_BIST_FAIL + 12'(4 * i), 32'd0, RESP_OKAY);
+      for (int i = 0; i < 5; i++)
+        axi_expect(ADDR_BIST_FAIL + 12'(4 * i), fail_words[32 * i +: 32], RESP_OKAY);
       if (!count_op_ready) begin
         $display("[%0d] BIST passed on all 150 SRAMs", cycle);
         model.forget_registers();
@@ -1667,7 +1678,11 @@ module angolar_isu_tb;
       if (op_ready_low_longest < 640)
         fail($sformatf("BIST held op_ready low for only %0d cycles, March C- on 64 words needs 640",
                        op_ready_low_longest));
-      $display("[%0d] BIST passed on all 150 SRAMs in %0d cycles", cycle, op_ready_low_longest);
+      if (fail_bits != '0)
+        $display("[%0d] BIST failed on exactly the %0d upset SRAMs in %0d cycles", cycle, $countones(fail_bits),
+                 op_ready_low_longest);
+      else
+        $display("[%0d] BIST passed on all 150 SRAMs in %0d cycles", cycle, op_ready_low_longest);
       model.forget_registers();
     endtask
 
@@ -1748,6 +1763,35 @@ module angolar_isu_tb;
       park_all(8'hff);
       check_status();
       bist_after_release();
+    endtask
+
+    // each BIST run reports the SRAMs upset in it and clears the fail bits of the run before
+    task run_bist_upset();
+      logic [149:0] even_srams;
+      logic [255:0] out;
+      for (int i = 0; i < 150; i++) even_srams[i] = i % 2 == 0;
+      power_up(1'b0);
+
+      // upset every even SRAM, then every odd one, then none
+      upset_srams = even_srams;
+      bist_by_axi(6'b000110, 1, even_srams);
+      upset_srams = ~even_srams;
+      bist_by_axi(6'b000110, 1, ~even_srams);
+
+      // read the fail bits through the TAP too
+      tap.reset_by_tms();
+      load_instruction(IR_BIST_STATUS);
+      tap.dr_scan(156, '0, out);
+      if (out[155:0] !== {~even_srams, 6'b000110})
+        fail($sformatf("BIST_STATUS through the TAP: status %06b, fail bits %s the odd SRAMs", out[5:0],
+                       out[155:6] === ~even_srams ? "of" : "other than"));
+      upset_srams = '0;
+      bist_by_axi(6'b000010);
+      tap.dr_scan(156, '0, out);
+      if (out[155:0] !== {150'd0, 6'b000010})
+        fail($sformatf("BIST_STATUS through the TAP after a clean run: status %06b, fail bits %s", out[5:0],
+                       out[155:6] == 0 ? "clear" : "set"));
+      $display("[%0d] fail bits of both upset runs cleared by the next start", cycle);
     endtask
 
     // park against every cycle of a two-row load and compute, then a warp filled to its last entry
@@ -2328,6 +2372,7 @@ module angolar_isu_tb;
       "tap_reset": steps.run_tap_reset();
       "axi": steps.run_axi();
       "bist": steps.run_bist();
+      "bist_upset": steps.run_bist_upset();
       "park": steps.run_park();
       "backpressure": steps.run_backpressure();
       "hazards": steps.run_hazards();

@@ -3,7 +3,7 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_RUNS ?= test=workload test=pop_every test=idle test=reset test=tap_reset test=axi \
-	test=bist test=park test=backpressure test=hazards test=credits test=tap
+	test=bist test=park test=backpressure test=hazards test=credits test=tap test=bist_upset
 BENCH_PERIOD_NS ?= 0.909
 
 # kit cells that the RTL instantiates, read as a library

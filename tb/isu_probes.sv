@@ -1,0 +1,434 @@
+// Probes at the partitions' clock gates and SRAMs
+
+`timescale 1ns/1ps
+
+package isu_probe_pkg;
+
+  localparam int PARTITIONS = 6;
+  localparam int BANKS = 4;
+  localparam int WORDS = 64;
+  localparam int MARCH_ACCESSES = 10 * WORDS;
+  localparam int QUEUE_CYCLES = 8;
+
+  typedef enum int {GATE_OTHER, GATE_ROOT, GATE_WARP, GATE_BANK_ENTRY} gate_kind_t;
+
+  // The bench's clock and watches, copied here so that the probes need no
+  // reference into the bench, which would make the simulator copy every
+  // module that holds a probe.
+  bit clock;
+  longint cycle;
+  bit idle_window;
+  bit reset_window;
+  bit bist_window;
+  logic [149:0] upset_srams;
+
+  // failures found by the probes, handed to the bench's own report
+  string failures[$];
+
+  // bank write queues, seen at the entry gates and the macro pins
+  // Each queue is held in a class object, because the simulator mixed up the
+  // queues of a two-dimensional array of queues.
+  class write_queue;
+    longint entered[$];
+  endclass
+
+  write_queue queues[PARTITIONS][BANKS];
+  bit entering[PARTITIONS][BANKS];
+  bit writing[PARTITIONS][BANKS];
+  int longest_wait;
+
+  // BIST runs seen at the macro pins
+  int march_checked;
+  int march_accesses_extra;
+
+  function automatic void report(string text);
+    failures.push_back(text);
+  endfunction
+
+  // Instance paths are parsed in static methods, since the simulator would
+  // otherwise copy a package function into every probe that calls it.
+  class instance_path;
+
+    // the number that follows name in path, or -1
+    static function int index_after(string path, string name);
+      int value;
+      for (int i = 0; i + name.len() < path.len(); i++) begin
+        if (path.substr(i, i + name.len() - 1) == name) begin
+          value = 0;
+          for (int j = i + name.len(); j < path.len() && path[j] >= "0" && path[j] <= "9"; j++)
+            value = 10 * value + (path[j] - "0");
+          return value;
+        end
+      end
+      return -1;
+    endfunction
+
+    static function bit contains(string path, string name);
+      for (int i = 0; i + name.len() <= path.len(); i++)
+        if (path.substr(i, i + name.len() - 1) == name) return 1;
+      return 0;
+    endfunction
+
+    // SRAM number 25p + k of the interface document
+    static function int sram_index(string path);
+      int partition = index_after(path, "u_partition");
+      int local_index = -1;
+      if (contains(path, "u_regfile.g_bank["))
+        local_index = 4 * index_after(path, "g_bank[") + 2 * index_after(path, "g_pair[")
+                      + index_after(path, "g_half[");
+      else if (contains(path, "u_tokens.g_macro["))
+        local_index = 16 + index_after(path, "g_macro[");
+      else if (contains(path, "u_op_buffer"))
+        local_index = 24;
+      if (partition < 0 || local_index < 0) return -1;
+      return 25 * partition + local_index;
+    endfunction
+
+    // root, warp and bank entry gates of a partition, with the warp or bank number
+    static function gate_kind_t gate_kind(string path, output int partition, output int number);
+      partition = index_after(path, "u_partition");
+      number = -1;
+      if (partition < 0) return GATE_OTHER;
+      if (contains(path, "u_root_gate")) return GATE_ROOT;
+      if (contains(path, "u_select.g_warp[") && contains(path, "u_warp_gate")) begin
+        number = index_after(path, "u_select.g_warp[");
+        return GATE_WARP;
+      end
+      if (contains(path, "u_regfile.g_bank[") && contains(path, "u_entry_gate")) begin
+        number = index_after(path, "u_regfile.g_bank[");
+        return GATE_BANK_ENTRY;
+      end
+      return GATE_OTHER;
+    endfunction
+
+  endclass
+
+  // March C- on 64 words as the interface document lists its elements
+  class march_order;
+    int count;
+    bit [WORDS-1:0] visited;
+
+    function void restart();
+      count = 0;
+      visited = '0;
+    endfunction
+
+    // one access; data is 0 or 1 for a uniform word, 2 for anything else
+    static function string access(bit write);
+      if (write) return "write";
+      return "read";
+    endfunction
+
+    function string step(bit write, int address, int data);
+      int element;
+      int position;
+      int expected_address;
+      bit expected_write;
+      int expected_data;
+
+      if (count >= MARCH_ACCESSES) begin
+        count++;
+        return $sformatf("access %0d, after the %0d accesses of March C-", count, MARCH_ACCESSES);
+      end
+
+      // elements in any order: write 0 first, read 0 last
+      if (count < WORDS || count >= MARCH_ACCESSES - WORDS) begin
+        if (count == MARCH_ACCESSES - WORDS) visited = '0;
+        expected_write = count < WORDS;
+        if (write != expected_write || (write && data != 0) || visited[address]) begin
+          count++;
+          return $sformatf("access %0d is a %s of word %0d with data %0d, expected a %s of a word not yet visited%s",
+                           count, access(write), address, data, access(expected_write),
+                           expected_write ? " with data 0" : "");
+        end
+        visited[address] = 1'b1;
+        count++;
+        return "";
+      end
+
+      // read, then write the other background, word by word
+      element = 1 + (count - WORDS) / (2 * WORDS);
+      position = (count - WORDS) % (2 * WORDS);
+      expected_address = element <= 2 ? position / 2 : WORDS - 1 - position / 2;
+      expected_write = position % 2 == 1;
+      expected_data = (element == 1 || element == 3) ? 1 : 0;
+      count++;
+      if (write != expected_write || address != expected_address || (write && data != expected_data))
+        return $sformatf("access %0d is a %s of word %0d with data %0d, element %0d expects a %s of word %0d%s",
+                         count, access(write), address, data, element,
+                         access(expected_write), expected_address,
+                         expected_write ? $sformatf(" with data %0d", expected_data) : "");
+      return "";
+    endfunction
+  endclass
+
+endpackage
+
+// Probe of one clock gate cell
+module isu_gate_probe (
+  input wire enable
+);
+
+  import isu_probe_pkg::*;
+
+  gate_kind_t kind;
+  int partition;
+  int number;
+  string path;
+
+  initial begin
+    path = $sformatf("%m");
+    path = path.substr(0, path.len() - 9);
+    kind = instance_path::gate_kind(path, partition, number);
+  end
+
+  always @(posedge clock) begin
+    if (reset_window && partition >= 0 && enable !== 1'b1)
+      report($sformatf("clock gate %s closed while its partition is in reset", path));
+    if (kind == GATE_BANK_ENTRY && enable === 1'b1) entering[partition][number] = 1'b1;
+    if (idle_window && enable !== 1'b0) begin
+      if (kind == GATE_ROOT)
+        report($sformatf("root clock gate of partition %0d open with every warp parked and idle", partition));
+      if (kind == GATE_WARP)
+        report($sformatf("clock gate of warp %0d of partition %0d open with the warp parked and idle",
+                         number, partition));
+    end
+  end
+
+endmodule
+
+// Probe of one 64x256 SRAM
+module isu_sram_probe (
+  input logic ce,
+  input logic we,
+  input logic [5:0] address,
+  input logic [255:0] data,
+  ref logic [255:0] mem [64]
+);
+
+  import isu_probe_pkg::*;
+
+  int sram;
+  int partition;
+  int bank;
+  march_order march;
+  bit window;
+  bit upset;
+
+  initial begin
+    sram = instance_path::sram_index($sformatf("%m"));
+    partition = sram / 25;
+    bank = (sram % 25) / 4;
+    march = new;
+    march.restart();
+    window = 0;
+    upset = 0;
+  end
+
+  function automatic int uniform(logic [255:0] word);
+    if (word === '0) return 0;
+    if (word === '1) return 1;
+    return 2;
+  endfunction
+
+  always @(posedge clock) begin
+    string error;
+
+    // no enable while the partition is idle
+    if (idle_window && ce !== 1'b0)
+      report($sformatf("SRAM %0d enabled with every warp parked and idle", sram));
+
+    // writes of the bank's queue
+    if (ce === 1'b1 && we === 1'b1) writing[partition][bank] = 1'b1;
+
+    // every access of a BIST run in March C- order, 640 in all
+    if (bist_window) begin
+      if (!window) march.restart();
+      window = 1;
+      if (ce !== 1'b0) begin
+        error = march.step(we === 1'b1, int'(address), uniform(data));
+        if (error != "") report($sformatf("SRAM %0d in BIST: %s", sram, error));
+      end
+    end else if (window) begin
+      window = 0;
+      if (march.count != MARCH_ACCESSES)
+        report($sformatf("SRAM %0d saw %0d accesses in a BIST run, March C- on 64 words makes %0d", sram,
+                         march.count, MARCH_ACCESSES));
+      march_checked++;
+    end
+
+    // a selected SRAM loses bit 0 of word 0 after each write of ones there
+    upset = ce === 1'b1 && we === 1'b1 && address == 6'd0 && data === '1
+            && upset_srams[sram];
+  end
+
+  always @(negedge clock) begin
+    if (upset) mem[0][0] = 1'b0;
+  end
+
+endmodule
+
+// Probe of one 64x64 register file
+module isu_regfile_probe (
+  input logic read,
+  input logic write,
+  input logic [5:0] read_address,
+  input logic [5:0] write_address,
+  input logic [63:0] data,
+  input logic [63:0] mask,
+  ref logic [63:0] mem [64]
+);
+
+  import isu_probe_pkg::*;
+
+  int sram;
+  march_order march;
+  bit window;
+  bit upset;
+
+  initial begin
+    sram = instance_path::sram_index($sformatf("%m"));
+    march = new;
+    march.restart();
+    window = 0;
+    upset = 0;
+  end
+
+  always @(posedge clock) begin
+    string error;
+    int value;
+
+    if (idle_window && (read !== 1'b0 || write !== 1'b0))
+      report($sformatf("SRAM %0d enabled with every warp parked and idle", sram));
+
+    if (bist_window) begin
+      if (!window) march.restart();
+      window = 1;
+      if (read === 1'b1 && write === 1'b1) begin
+        report($sformatf("SRAM %0d in BIST: read and write in one cycle", sram));
+      end else if (read !== 1'b0 || write !== 1'b0) begin
+        value = mask !== '1 ? 2 : data === '0 ? 0 : data === '1 ? 1 : 2;
+        error = march.step(write === 1'b1, int'(write === 1'b1 ? write_address : read_address), value);
+        if (error != "") report($sformatf("SRAM %0d in BIST: %s", sram, error));
+      end
+    end else if (window) begin
+      window = 0;
+      if (march.count != MARCH_ACCESSES)
+        report($sformatf("SRAM %0d saw %0d accesses in a BIST run, March C- on 64 words makes %0d", sram,
+                         march.count, MARCH_ACCESSES));
+      march_checked++;
+    end
+
+    upset = write === 1'b1 && write_address == 6'd0 && data === '1 && mask === '1
+            && upset_srams[sram];
+  end
+
+  always @(negedge clock) begin
+    if (upset) mem[0][0] = 1'b0;
+  end
+
+endmodule
+
+// Bank queue ages and the probes' reports, in the bench's scope
+module isu_probe_checks;
+
+  import isu_probe_pkg::*;
+
+  bit quiet;
+  bit march_closed;
+  int wait_cycles;
+
+  write_queue queue;
+
+  initial begin
+    for (int p = 0; p < PARTITIONS; p++)
+      for (int b = 0; b < BANKS; b++) queues[p][b] = new;
+    longest_wait = 0;
+    march_checked = 0;
+    march_closed = 0;
+    idle_window = 0;
+    reset_window = 0;
+    bist_window = 0;
+    upset_srams = '0;
+  end
+
+  assign clock = angolar_isu_tb.clk;
+
+  always @(negedge clock) begin
+    cycle = angolar_isu_tb.cycle;
+
+    // Forget the queues from the fall of rst_n until the cluster is ready,
+    // because the reset opens every entry gate and empties the queues.
+    quiet = !angolar_isu_tb.rst_n || !angolar_isu_tb.checks_live || cycle < angolar_isu_tb.release_cycle + 12;
+
+    // match the writes at the macros to the entries in the order they entered
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int b = 0; b < BANKS; b++) begin
+        queue = queues[p][b];
+        if (quiet) begin
+          queue.entered.delete();
+        end else begin
+          if (writing[p][b] && queue.entered.size() != 0) begin
+            wait_cycles = int'(cycle - queue.entered[0]);
+            queue.entered.delete(0);
+            if (wait_cycles > longest_wait) begin
+              longest_wait = wait_cycles;
+              $display("[%0d] longest wait of a queued bank write so far: %0d cycles", cycle, longest_wait);
+            end
+          end
+          if (entering[p][b]) queue.entered.push_back(cycle);
+          if (queue.entered.size() > 2)
+            report($sformatf("bank %0d of partition %0d holds %0d queued writes, its queue has 2 entries", b, p,
+                             queue.entered.size()));
+          if (queue.entered.size() != 0 && cycle - queue.entered[0] >= QUEUE_CYCLES) begin
+            report($sformatf("bank %0d of partition %0d has not written a queued write by its eighth cycle in the queue (entered in cycle %0d)",
+                             b, p, queue.entered[0]));
+            queue.entered.delete(0);
+          end
+        end
+        entering[p][b] = 0;
+        writing[p][b] = 0;
+      end
+    end
+
+    // report progress once the probes have closed a watched window
+    if (march_closed) begin
+      $display("[%0d] March C- order and count checked at the pins of %0d SRAMs", cycle, march_checked);
+      march_checked = 0;
+    end
+    march_closed = bist_window && !angolar_isu_tb.bist_expected;
+    if (idle_window && !angolar_isu_tb.watch_idle)
+      $display("[%0d] root and warp clock gates closed and SRAM enables low through the idle window", cycle);
+
+    // take the bench's watches for the next edge
+    // The reset has reached every partition by the eighth cycle after rst_n
+    // falls, since their outputs must be low from then on.
+    idle_window = angolar_isu_tb.watch_idle;
+    reset_window = !angolar_isu_tb.rst_n && angolar_isu_tb.in_reset
+                   && cycle - angolar_isu_tb.reset_start_cycle >= 8;
+    bist_window = angolar_isu_tb.bist_expected;
+    upset_srams = angolar_isu_tb.upset_srams;
+
+    while (failures.size() != 0) angolar_isu_tb.fail(failures.pop_front());
+  end
+
+endmodule
+
+bind ICGx2_ASAP7_75t_R isu_gate_probe u_probe (.enable(ENA));
+bind fakeram7_64x256 isu_sram_probe u_probe (
+  .ce(ce_in),
+  .we(we_in),
+  .address(addr_in),
+  .data(wd_in),
+  .mem(mem)
+);
+bind fakeregfile_64x64 isu_regfile_probe u_probe (
+  .read(ren_in),
+  .write(wen_in),
+  .read_address(raddr_in),
+  .write_address(waddr_in),
+  .data(wdata_in),
+  .mask(wmask_in),
+  .mem(mem)
+);
+bind angolar_isu_tb isu_probe_checks u_probe_checks ();
