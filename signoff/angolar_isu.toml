@@ -33,6 +33,21 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = { slow = "build/power/liberty/fakeregfile_64x64.lib", typical = "build/power/liberty/fakeregfile_64x64.lib", fast = "build/power/liberty/fakeregfile_64x64.lib" }
 
+# The probes reach the clock gates and SRAMs inside the partitions, which the
+# bench of design.json may not, so they form a bench of their own on the RTL
+[[extra_bench]]
+top = "angolar_isu_tb"
+files = [
+  "tb/isu_model.sv",
+  "tb/isu_axi_master.sv",
+  "tb/isu_l1_model.sv",
+  "tb/isu_lanes_model.sv",
+  "tb/isu_tap_driver.sv",
+  "tb/angolar_isu_tb.sv",
+  "tb/isu_probes.sv"
+]
+plusargs = ["+test=idle", "+test=hazards", "+test=bist_upset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/angolar_isu.sdc"]

@@ -26,6 +26,39 @@ name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
 lib = { slow = "build/power/liberty/fakeregfile_64x64.lib", typical = "build/power/liberty/fakeregfile_64x64.lib", fast = "build/power/liberty/fakeregfile_64x64.lib" }
 
+# The probes reach the clock gates and SRAMs inside the partitions, which the
+# bench of design.json may not, so they form a bench of their own on the RTL
+[[extra_bench]]
+top = "angolar_isu_tb"
+files = [
+  "rtl/isu_sync2.sv",
+  "rtl/isu_reset.sv",
+  "rtl/isu_op_slice.sv",
+  "rtl/isu_op_distributor.sv",
+  "rtl/isu_req_merge2.sv",
+  "rtl/isu_req_relay.sv",
+  "rtl/isu_req_merge3.sv",
+  "rtl/isu_return_stage.sv",
+  "rtl/isu_return_router.sv",
+  "rtl/isu_credit_slice.sv",
+  "rtl/isu_row_slice.sv",
+  "rtl/isu_axi_regs.sv",
+  "rtl/isu_issue_counters.sv",
+  "rtl/isu_bist_sequencer.sv",
+  "rtl/isu_bist_handshake.sv",
+  "rtl/isu_tap.sv",
+  "rtl/isu_control.sv",
+  "rtl/angolar_isu.sv",
+  "tb/isu_model.sv",
+  "tb/isu_axi_master.sv",
+  "tb/isu_l1_model.sv",
+  "tb/isu_lanes_model.sv",
+  "tb/isu_tap_driver.sv",
+  "tb/angolar_isu_tb.sv",
+  "tb/isu_probes.sv"
+]
+plusargs = ["+test=idle", "+test=hazards", "+test=bist_upset"]
+
 # The scan ports stand at every level alike, and only the top has a reset bypass for test_mode to steer
 [[allow]]
 what = "unread_input"
