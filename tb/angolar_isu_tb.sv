@@ -1996,6 +1996,33 @@ module angolar_isu_tb;
       park_all(8'hff);
     endtask
 
+    // writebacks into banks first and first + 1, both read in every row by warps 4 and 5
+    // Row h of register r of warp w lies in bank (r + h + w) mod 4, so row 0 reads the
+    // banks around first and row 1 the same banks moved up by one.
+    task starved_banks(int first);
+      int reads[2][3];
+      for (int w = 4; w < 6; w++)
+        for (int k = 0; k < 3; k++) reads[w - 4][k] = (first - 1 + k - w + 8) % 4;
+      park_all(8'hff);
+      park_all(8'h0f);
+      for (int i = 0; i < 8; i++) begin
+        push(compute_op(4 * i + (first - 6 + 8) % 4, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f,
+             8'b0100_0000);
+        push(compute_op(4 * i + (first - 7 + 8) % 4, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f,
+             8'b1000_0000);
+      end
+      cycles(60);
+      for (int i = 0; i < 80; i++) begin
+        for (int w = 4; w < 6; w++)
+          push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, reads[w - 4][0], 1'b1, reads[w - 4][1], SRC2_REG,
+                       reads[w - 4][2], 0, random_function()), 6'h3f, 8'(1 << w));
+      end
+      wait_quiet(3000);
+      $display("[%0d] writebacks into banks %0d and %0d while both are read in every row done", cycle, first,
+               (first + 1) % 4);
+      park_all(8'hff);
+    endtask
+
     task credit_timing();
       longint reference;
       longint delta;
@@ -2108,6 +2135,8 @@ module angolar_isu_tb;
       write_starvation();
       credit_timing();
       writeback_burst();
+      starved_banks(1);
+      starved_banks(3);
       park_all(8'hff);
       check_status();
     endtask

@@ -113,12 +113,12 @@ package isu_probe_pkg;
       visited = '0;
     endfunction
 
-    // one access; data is 0 or 1 for a uniform word, 2 for anything else
     static function string access(bit write);
       if (write) return "write";
       return "read";
     endfunction
 
+    // check one access, whose data is 0 or 1 for a uniform word and 2 otherwise
     function string step(bit write, int address, int data);
       int element;
       int position;
@@ -401,8 +401,8 @@ module isu_probe_checks;
       $display("[%0d] root and warp clock gates closed and SRAM enables low through the idle window", cycle);
 
     // take the bench's watches for the next edge
-    // The reset has reached every partition by the eighth cycle after rst_n
-    // falls, since their outputs must be low from then on.
+    // The reset reaches the partitions' logic 6 cycles after rst_n falls, so
+    // every gate there must be open from the eighth cycle on.
     idle_window = angolar_isu_tb.watch_idle;
     reset_window = !angolar_isu_tb.rst_n && angolar_isu_tb.in_reset
                    && cycle - angolar_isu_tb.reset_start_cycle >= 8;
