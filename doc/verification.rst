@@ -9,6 +9,14 @@ touches only the top ports of the design instance ``dut``, overrides no
 parameter, uses no DPI and writes no files, so the same runs serve the
 simulator on RTL and on netlists.
 
+A second file, ``tb/isu_probes.sv``, adds probes inside the partitions for
+what the specification states about their clock gates and SRAMs and what no
+port shows. It binds them to the clock gate cell and the SRAM models, whose
+instances keep their names when a partition is flattened, so the probes work
+on the RTL and on the flattened partitions that sign-off mutates. They
+cannot follow the cells into a gate netlist, and the bench of
+``design.json`` does not include them.
+
 Testbench
 ---------
 
@@ -32,6 +40,9 @@ Testbench
      - AXI4-Lite master on the cluster's AXI clock phase
    * - ``tb/isu_tap_driver.sv``
      - TAP driver with its own 20 ns ``tck``
+   * - ``tb/isu_probes.sv``
+     - Probes bound to the clock gate cells and SRAM models of the
+       partitions, and the SRAM upsets of ``bist_upset``
    * - ``tb/bench.mk``
      - Build in Verilator and run every run (``make bench``)
 
@@ -121,7 +132,51 @@ The bench checks:
   select has its ``op_space`` bit set,
 * that a BIST start is accepted in the first cycles after a release and 24
   cycles after the PARK answer that made a partition idle, and refused
-  within 16 cycles of that park.
+  within 16 cycles of that park,
+* BIST_FAIL reading 0 while a run is under way, and holding exactly the
+  SRAMs that failed once it is done.
+
+The probes check the following in every run that includes them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Probe
+     - Check
+   * - Root and warp clock gates
+     - Every root gate and warp gate enable is low throughout the idle
+       window of ``idle``, where every warp is parked and idle.
+   * - SRAM enables
+     - The enables of all 25 SRAMs of every partition are low throughout
+       the same window.
+   * - Clock gates in reset
+     - Every clock gate inside a partition is enabled from the eighth cycle
+       after ``rst_n`` falls until its release. The local reset is ORed
+       into every enable and reaches a partition's logic 6 cycles after
+       ``rst_n`` falls, which leaves two cycles of margin.
+   * - March C- at the SRAM pins
+     - While the bench expects a BIST run (from its BIST_CTRL write in
+       ``bist`` and ``bist_upset`` until it reads done), each of the 150
+       SRAMs sees exactly the 640 accesses of March C- on 64 words, in the
+       order of the elements that the interface document lists. Every write
+       covers the whole word with the stated background. A read or a write
+       in any other cycle fails.
+   * - Bank write queues
+     - Each writeback that enters a bank's write queue (its entry gate
+       opens) is written into the bank's macros at the latest in its eighth
+       cycle in the queue, and a queue never holds more than two rows. The
+       queues are not watched from the fall of ``rst_n`` until 12 cycles
+       after its release.
+   * - SRAM upsets
+     - In ``bist_upset`` the SRAMs that the run selects lose bit 0 of word
+       0 after every write of ones there, so BIST must report exactly them.
+
+The gate and enable checks follow the Clock gating section of the issue
+partition document, which gives each gate's enable and states that with
+every warp parked and idle the root gate closes and the SRAM enables are
+low. The queue check follows its Write queues section, and the reset check
+the Resets section of the specification.
 
 Every run has a watchdog (200,000 cycles) and fails when work is outstanding
 and no port moves for 3,000 cycles. A run ends with ``BENCH PASS``, or stops
@@ -132,15 +187,16 @@ FAIL``, and ``+trace`` prints every transfer.
 Running
 -------
 
-``make bench`` builds the bench in ``build/bench/`` and prints one line for
-each run and a final count. You can run one case by hand:
+``make bench`` builds the bench with the probes in ``build/bench/`` and
+prints one line for each run and a final count. You can run one case by hand:
 
 .. code-block:: sh
 
    make -f tb/bench.mk build/bench/angolar_isu_tb
    build/bench/angolar_isu_tb +test=hazards +period_ns=0.909
 
-The build takes about 50 seconds and all twelve runs about 14 seconds on RTL.
+The build takes about 80 seconds on three threads and all thirteen runs
+about 26 seconds on RTL.
 ``+step=N`` thins the reset sweep of ``tap_reset``, and
 ``+verilator+seed+N`` changes the random programs and ready patterns.
 
@@ -237,13 +293,16 @@ Runs
        waits for the credit of a pop. Last, on every partition, the
        writebacks of 16 ops of warps 6 and 7, alternating between banks 0
        and 1, return with a lane latency of 100 while warps 4 and 5 read
-       bank 0 in every row with three-source ops.
+       bank 0 in every row with three-source ops. The same follows into
+       banks 1 and 2 and into banks 3 and 0, with both banks of the pair
+       read in every row.
      - Read-after-write and write-after-write order, the op with unused
        fields issues before the writebacks return, ``BUSY<p>`` reads 0x180
        while each load waits, the write issues within 24 cycles of its
        writeback, a ninth load waits, and the freed credit arrives at most
        3 cycles after the pop. ``wb<p>_ready`` low in no two cycles in a
-       row during the burst.
+       row during the burst. With the probes, every queued write reaches
+       its bank by its eighth cycle in the queue in all four banks.
      - Issue, writeback age limit, credits
    * - ``credits``
      - Loads and pops of one queue from the release on with one-cycle
@@ -262,6 +321,22 @@ Runs
        keeps its bits, and an IR updated straight from Capture-IR holds
        0001 and acts as bypass.
      - Test access port
+   * - ``bist_upset``
+     - Three BIST runs through AXI with no reset between them. The first
+       upsets the 75 even SRAMs, the second the 75 odd ones and the third
+       none. Needs the probes.
+     - BIST_STAT fail and BIST_FAIL with exactly the upset SRAMs after each
+       run, so the fail bits of the run before must clear. BIST_FAIL reads
+       0 while each run is under way. BIST_STATUS through the TAP after the
+       second and third runs.
+     - Memory BIST failures
+
+``make bench`` runs all thirteen runs with the probes. The bench of
+``design.json`` holds the first twelve, which is sign-off's limit, and runs
+them on the RTL and on both netlists without the probes. The sign-off
+configurations of both levels add ``idle``, ``hazards`` and ``bist_upset``
+with the probes as an extra bench. It counts for coverage and mutants, but
+not at a release.
 
 Readings of the interface document
 ----------------------------------
@@ -323,8 +398,9 @@ Results
 -------
 
 The run results below come from ``make -f tb/bench.mk bench`` on the RTL in
-the tree, with ``+period_ns=0.909``. All twelve runs pass, in 12 to 14
-seconds together in Verilator after a build of about 50 seconds.
+the tree, with ``+period_ns=0.909`` and the probes built in. All thirteen
+runs pass, in about 26 seconds together in Verilator after a build of about
+80 seconds on three threads.
 
 .. list-table::
    :header-rows: 1
@@ -368,13 +444,18 @@ seconds together in Verilator after a build of about 50 seconds.
      -
    * - ``hazards``
      - pass
-     -
+     - A queued bank write waited at most 8 cycles, the limit, in the
+       writeback burst
    * - ``credits``
      - pass
      -
    * - ``tap``
      - pass
      -
+   * - ``bist_upset``
+     - pass
+     - BIST_FAIL held exactly the 75 upset SRAMs after each upset run, and
+       every bit cleared with the next start
 
 ``park`` used to fail with ``op_ready fell for a source that follows the
 op_space rule``. Its compliant source sent the ops for warp 3 of partition 1
@@ -410,20 +491,106 @@ for example:
    * - ``angolar_isu``
      - 99.6% (912 of 916)
      - 99.6% (445 of 447)
-     - 26 of 30
-     - 19 of 20
+     - 28 of 30
+     - 20 of 20
    * - ``issue_partition``
      - 99.1% (459 of 463)
      - 99.0% (197 of 199)
-     - 26 of 30
-     - 16 of 20
+     - 29 of 30
+     - 20 of 20
 
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. No line or branch is excluded, and every bar
-is met. The top level's mutants check took 607 seconds, the partition's 290
-seconds and each coverage check about 140 seconds. The top level's coverage
-was measured before the stalled window of ``pop_every`` and the writeback
-burst in ``hazards`` were added, which only add stimulus.
+is met. The mutants include the extra bench with the probes. The top
+level's mutants check took 1,089 seconds with it, the partition's 466
+seconds, and each coverage check about 140 seconds. Coverage was measured
+before the probes and the bursts into banks 1 to 3 were added, and at the
+top level also before the stalled window of ``pop_every`` and the first
+writeback burst. These only add stimulus.
+
+At a release only the bench of ``design.json`` counts. Alone it catches 26
+of 30 and 16 of 20 at the partition and 26 of 30 and 19 of 20 at the top,
+which still meet the bars.
+
+The probes and ``bist_upset`` caught these mutants of the same draws, as
+the sign-off runs of ``signoff run signoff/NAME.toml --only mutants -j 3``
+report them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Mutants
+     - Before the probes
+     - After
+   * - ``issue_partition``, all modules
+     - 26 of 30
+     - 29 of 30
+   * - ``issue_partition``, control logic
+     - 16 of 20
+     - 20 of 20
+   * - ``angolar_isu``, all modules
+     - 26 of 30
+     - 28 of 30
+   * - ``angolar_isu``, control logic
+     - 19 of 20
+     - 20 of 20
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Number
+     - Mutant (partition)
+     - Caught by
+   * - 5
+     - ``isu_sram_64x256.sv:84``: ``bist_active`` inverted in
+       ``bist_active && cmd_q == BIST_CLEAR`` (bank 3, pair 1, half 0)
+     - ``bist_upset``
+   * - 22
+     - ``isu_regfile_64x64.sv:35``: ``data_q`` stuck at 0 in token macro 0
+     - ``bist_upset``, March C- probe
+   * - 27
+     - ``isu_sram_64x256.sv:49``: ``ram_ce`` stuck at 1 at pin ``ce_in``
+       (bank 2, pair 0, half 0)
+     - ``idle``, SRAM enable probe
+   * - 92
+     - ``isu_port_queue.sv:83``: ``held != '0`` stuck at 1 in
+       ``valid_q | (held != '0)``, in ``u_opnd_queue.pending``
+     - ``idle``, root gate probe
+   * - 93
+     - ``isu_sram_64x256.sv:44``: ``cmd_q == BIST_WRITE`` stuck at 1 in
+       ``ram_ce`` (bank 2, pair 1, half 1)
+     - ``bist_upset``, March C- probe
+   * - 107
+     - ``isu_bank.sv:96``: ``waited != AGE_LIMIT`` inverted (bank 0,
+       entry 1)
+     - ``hazards``, queue age probe
+   * - 108
+     - ``isu_select.sv:404``: ``u_select.g_warp[0].u_warp_gate.enable``
+       stuck at 1
+     - ``idle``, warp gate probe
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Number
+     - Mutant (top)
+     - Caught by
+   * - 5
+     - ``isu_regfile_64x64.sv:35``: ``data_q`` inverted in token macro 6 of
+       partition 4
+     - ``bist_upset``, March C- probe
+   * - 11
+     - ``isu_operand.sv:115``: ``rst`` stuck at 0 in
+       ``rst | (grant & write_ptr[i])`` (partition 5, entry 0)
+     - ``idle``, reset gate probe
+   * - 92 (control)
+     - ``isu_bank.sv:96``: ``held[0]`` stuck at 0 in
+       ``held[i] && waited != AGE_LIMIT`` (partition 1, bank 1), so entry 0
+       never ages
+     - ``hazards``, queue age probe, after the bursts into banks 1 to 3
 
 At the top level the same draw of mutants was caught as follows before and
 after the stalled window of ``pop_every``, the writeback burst in
@@ -452,7 +619,9 @@ because nothing fails under it any more.
 
 The lines and branches left uncovered are the BIST mismatch branches of the
 SRAM wrappers (``isu_sram_64x256``, ``isu_regfile_64x64``), which only a
-failing SRAM reaches. The SRAM models never fail.
+failing SRAM reaches. The SRAM models never fail by themselves. The upsets of
+``bist_upset`` reach these branches from the extra bench, but coverage has
+not been measured again since it was added.
 
 The surviving mutants are listed below with the reason that no run catches
 them. Those marked "by hand" were also put into a copy of the RTL outside
@@ -466,54 +635,18 @@ the tree, where every run still passed.
      - Mutant
      - Why no run catches it
    * - partition
-     - ``isu_sram_64x256``: ``bist_active`` inverted in the clear of
-       ``bist_fail``
-     - The fail bit is never set while the SRAMs pass, so a missing clear is
-       not seen. Only a failing SRAM shows it.
-   * - partition
-     - ``isu_regfile``: bank 1 left out of ``pending``
-     - The term only keeps the partition's root clock gate open. A queued
-       write leaves its bank in the next cycle without reads, and with reads
-       some warp is issuing, which holds the gate open anyway.
-   * - partition
-     - ``isu_regfile_64x64``: BIST data register stuck at 0
-     - BIST writes and expects the same value, so it passes. The contents
-       after BIST are undefined.
-   * - partition
-     - ``isu_sram_64x256``: chip enable stuck at 1
-     - Extra macro reads whose data nothing uses. Writes still need the write
-       enable. Power only.
-   * - partition, control
-     - ``isu_port_queue``: ``held != '0`` stuck at 1 in ``pending``
-     - Keeps the root clock gate open. Power only.
-   * - partition, control
-     - ``isu_sram_64x256``: chip enable stuck at 1 during BIST
-     - Extra reads during BIST, which still passes. Power only.
-   * - partition, control
-     - ``isu_bank``: ``waited != AGE_LIMIT`` inverted
-     - The write still issues within the 24 cycles that ``hazards`` allows
-       after its writeback. A bound closer to the 8-cycle age limit needs
-       pipeline delays that the interface document does not give.
-   * - partition, control
-     - ``isu_select``: warp 0 clock gate enable stuck at 1
-     - Power only.
+     - ``isu_regfile``: bank 1 left out of ``pending`` (by hand)
+     - The term only keeps the partition's root clock gate open, and the
+       registered busy bits always hold it open as well. A row enters a bank
+       queue only for a register whose write is pending, so its warp has
+       been busy since the cycle before and stays busy until the row is
+       written. The root enable is therefore the same with and without the
+       term for every legal input.
    * - top
      - ``isu_op_distributor``: bit 1 of ``space`` stuck at 0 in ``space != 8``
      - The counter never exceeds 8, and clearing bit 1 of any value up to 8
        never gives 8, so ``pending`` cannot change. The proof from zeros did
        not finish.
-   * - top
-     - ``isu_regfile_64x64`` of a token queue: BIST data register inverted
-     - The register gives both the data that BIST writes and the value that
-       it expects, so every compare agrees and BIST passes. Only the
-       background left in the macro afterwards changes, and the interface
-       document leaves the token contents after BIST undefined. A pop reads
-       a token only after its load has returned, so no port shows it.
-   * - top
-     - ``isu_operand``: reset term of an entry's clock gate enable stuck at 0
-     - The entry is read only while its held bit is set, and the reset clears
-       the held bits. What it holds before its first grant after a reset
-       reaches no port.
    * - top
      - ``isu_req_relay``: reset of the relay's count lost
      - The south arbiter keeps granting during reset, row 0 first, so the
@@ -523,9 +656,6 @@ the tree, where every run still passed.
        ``credits`` and ``tap_reset`` passed, with stores held back at the
        L1 when ``rst_n`` fell. Only a reset shorter than the interface
        document allows could show it.
-   * - top, control
-     - ``isu_bank``: entry 0 never ages
-     - As for the partition's age-limit mutant.
 
 Each of these checks was seen to fail once on a design or bench changed
 outside the tree:
@@ -576,6 +706,43 @@ outside the tree:
    * - Mutant by hand: ``blocked`` ignored for the third source
        (``hazards``, writeback burst)
      - ``wb0_ready`` low in two cycles in a row with a row presented
+   * - Mutant by hand: ``bist_active`` inverted in the clear of
+       ``bist_fail`` in ``isu_sram_64x256`` (``bist_upset``)
+     - BIST_FAIL word 0 reads feaaffff after the second upset run, where
+       aaaaaaaa is expected
+   * - Mutant by hand: SRAM chip enable stuck at 1 (``idle``, ``bist``,
+       ``bist_upset``)
+     - SRAM 0 enabled with every warp parked and idle, and in BIST a read
+       of word 0 as access 1, where a write of 0 is expected
+   * - Mutant by hand: SRAM chip enable stuck at 1 during BIST (``bist``,
+       ``bist_upset``)
+     - SRAM 0 in BIST, access 1 is a read of word 0, expected a write with
+       data 0
+   * - Mutant by hand: ``held != '0`` stuck at 1 in the port queue's
+       ``pending`` (``idle``)
+     - root clock gate of partition 0 open with every warp parked and idle
+   * - Mutant by hand: warp 0 clock gate enable stuck at 1 (``idle``)
+     - clock gate of warp 0 of partition 0 open with the warp parked and
+       idle
+   * - Mutant by hand: ``waited != AGE_LIMIT`` inverted in ``isu_bank``,
+       and entry 0 of the bank queue never ageing (``hazards``)
+     - bank 0 of partition 0 has not written a queued write by its eighth
+       cycle in the queue (entered in cycle 15226), for both. With
+       ``+keep_going`` and the bursts into banks 1 to 3, entry 0 never
+       ageing fails the same check in all four banks
+   * - Mutant by hand: BIST data register of ``isu_regfile_64x64`` stuck at
+       0 (``bist``, ``bist_upset``)
+     - SRAM 16 in BIST, access 66 is a write of word 0 with data 0, element
+       1 expects data 1
+   * - Mutant by hand: the same register inverted (``bist``,
+       ``bist_upset``)
+     - SRAM 16 in BIST, access 1 is a write of word 0 with data 1, expected
+       data 0
+   * - Mutant by hand: reset term of an ``isu_operand`` entry gate's enable
+       stuck at 0 (every run)
+     - clock gate ``u_partition0.u_operand.g_entry[0].u_entry_gate.u_icg``
+       closed while its partition is in reset, in cycle 10 of the first
+       reset
 
 Not tested
 ----------
@@ -598,8 +765,14 @@ Not tested
 * The exact cycle in which BIST evaluates a start. The idle window is
   checked at 8 cycles after the park write (refused) and 24 cycles after
   its answer (accepted), not at the 16-cycle edge itself.
-* BIST failures. The SRAM models never fail, so only a passing BIST and the
-  fail bits at 0 are checked.
+* Clock gate enables outside the idle window and reset. The warp gates of
+  parked warps while other warps work, and the stage gates of the Clock
+  gating table, are not probed.
+* The probes on netlists, where the cells they bind to are renamed or
+  merged.
+* BIST failures other than the upsets of ``bist_upset``, which are single
+  bits in word 0 and need the probes. The bench of ``design.json`` sees only
+  passing runs.
 * The TAP's ``tdo`` timing within a ``tck`` period. ``tdo`` is sampled on
   the rising edge of ``tck`` only.
 * ``BUSY<p>`` while traffic is moving, apart from the one load that waits
