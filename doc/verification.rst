@@ -502,7 +502,7 @@ for example:
 The bars are 90% of lines and branches, 26 of 30 mutants over all modules
 and 14 of 20 in control logic. No line or branch is excluded, and every bar
 is met. The mutants include the extra bench with the probes. The top
-level's mutants check took 1,089 seconds with it, the partition's 466
+level's mutants check took 1,089 seconds with it, the partition's 435
 seconds, and each coverage check about 140 seconds. Coverage was measured
 before the probes and the bursts into banks 1 to 3 were added, and at the
 top level also before the stalled window of ``pop_every`` and the first
