@@ -355,6 +355,8 @@ module angolar_isu_tb;
   int failures;
   bit watch_progress;
   bit watch_idle;
+  bit bist_expected;
+  logic [149:0] upset_srams;
   logic [2047:0] idle_snapshot;
   longint last_progress_cycle;
 
@@ -479,6 +481,8 @@ module angolar_isu_tb;
     bist_at_release = 0;
     watch_progress = 1;
     watch_idle = 0;
+    bist_expected = 0;
+    upset_srams = '0;
     watch_round_robin = 0;
     requests_in_order = 0;
     last_progress_cycle = 0;
@@ -1574,12 +1578,13 @@ module angolar_isu_tb;
     endtask
 
     // BIST through AXI, with a second start refused while it runs
-    task bist_by_axi(logic [5:0] expected, bit count_op_ready = 1);
+    task bist_by_axi(logic [5:0] expected, bit count_op_ready = 1, logic [149:0] fail_bits = '0);
       logic [31:0] status;
       bit running_seen = 0;
       int falls = op_ready_falls;
       longint started;
       op_ready_low_longest = 0;
+      bist_expected = 1;
       axi_write(ADDR_BIST_CTRL, 32'd1, 4'b0001, RESP_OKAY);
       started = cycle;
       do begin
@@ -1587,6 +1592,7 @@ module angolar_isu_tb;
         if (status[STAT_REFUSED] && !status[STAT_RUNNING] && !running_seen) begin
           fail($sformatf("BIST start through BIST_CTRL %0d cycles after the release refused with every partition parked and empty, BIST_STAT %02h",
                          started - release_cycle, status));
+          bist_expected = 0;
           return;
         end
         if (status[STAT_RUNNING] && !running_seen) begin
@@ -1595,13 +1601,16 @@ module angolar_isu_tb;
                    cycle, started, started - release_cycle);
           if (op_ready) fail("op_ready high while BIST runs");
           if (expected[STAT_REFUSED]) axi_write(ADDR_BIST_CTRL, 32'd1, 4'b0001, RESP_OKAY);
+          for (int i = 0; i < 5; i++) axi_expect(ADDR_BIST_FAIL + 12'(4 * i), 32'd0, RESP_OKAY);
         end
         if (cycle - started > 2000) begin
           fail($sformatf("BIST did not finish within 2000 cycles, BIST_STAT %02h", status));
+          bist_expected = 0;
           return;
         end
       end while (!status[STAT_DONE]);
-      bist_finished(running_seen, falls, status, expected, count_op_ready);
+      bist_expected = 0;
+      bist_finished(running_seen, falls, status, expected, count_op_ready, fail_bits);
     endtask
 
     // park warp 0 of partition 0 again after a spell unparked, so partition 0 turns idle
@@ -1651,11 +1660,13 @@ module angolar_isu_tb;
     endtask
 
     task bist_finished(bit running_seen, int falls, logic [31:0] status, logic [5:0] expected,
-                       bit count_op_ready = 1);
+                       bit count_op_ready = 1, logic [149:0] fail_bits = '0);
+      logic [159:0] fail_words = 160'(fail_bits);
       if (!running_seen) fail("BIST_STAT never showed running");
       if (status !== {26'd0, expected})
         fail($sformatf("BIST_STAT %02h at the end, expected %02h", status, expected));
-      for (int i = 0; i < 5; i++) axi_expect(ADDR_BIST_FAIL + 12'(4 * i), 32'd0, RESP_OKAY);
+      for (int i = 0; i < 5; i++)
+        axi_expect(ADDR_BIST_FAIL + 12'(4 * i), fail_words[32 * i +: 32], RESP_OKAY);
       if (!count_op_ready) begin
         $display("[%0d] BIST passed on all 150 SRAMs", cycle);
         model.forget_registers();
@@ -1667,7 +1678,11 @@ module angolar_isu_tb;
       if (op_ready_low_longest < 640)
         fail($sformatf("BIST held op_ready low for only %0d cycles, March C- on 64 words needs 640",
                        op_ready_low_longest));
-      $display("[%0d] BIST passed on all 150 SRAMs in %0d cycles", cycle, op_ready_low_longest);
+      if (fail_bits != '0)
+        $display("[%0d] BIST failed on exactly the %0d upset SRAMs in %0d cycles", cycle, $countones(fail_bits),
+                 op_ready_low_longest);
+      else
+        $display("[%0d] BIST passed on all 150 SRAMs in %0d cycles", cycle, op_ready_low_longest);
       model.forget_registers();
     endtask
 
@@ -1748,6 +1763,35 @@ module angolar_isu_tb;
       park_all(8'hff);
       check_status();
       bist_after_release();
+    endtask
+
+    // each BIST run reports the SRAMs upset in it and clears the fail bits of the run before
+    task run_bist_upset();
+      logic [149:0] even_srams;
+      logic [255:0] out;
+      for (int i = 0; i < 150; i++) even_srams[i] = i % 2 == 0;
+      power_up(1'b0);
+
+      // upset every even SRAM, then every odd one, then none
+      upset_srams = even_srams;
+      bist_by_axi(6'b000110, 1, even_srams);
+      upset_srams = ~even_srams;
+      bist_by_axi(6'b000110, 1, ~even_srams);
+
+      // read the fail bits through the TAP too
+      tap.reset_by_tms();
+      load_instruction(IR_BIST_STATUS);
+      tap.dr_scan(156, '0, out);
+      if (out[155:0] !== {~even_srams, 6'b000110})
+        fail($sformatf("BIST_STATUS through the TAP: status %06b, fail bits %s the odd SRAMs", out[5:0],
+                       out[155:6] === ~even_srams ? "of" : "other than"));
+      upset_srams = '0;
+      bist_by_axi(6'b000010);
+      tap.dr_scan(156, '0, out);
+      if (out[155:0] !== {150'd0, 6'b000010})
+        fail($sformatf("BIST_STATUS through the TAP after a clean run: status %06b, fail bits %s", out[5:0],
+                       out[155:6] == 0 ? "clear" : "set"));
+      $display("[%0d] fail bits of both upset runs cleared by the next start", cycle);
     endtask
 
     // park against every cycle of a two-row load and compute, then a warp filled to its last entry
@@ -1952,6 +1996,33 @@ module angolar_isu_tb;
       park_all(8'hff);
     endtask
 
+    // writebacks into banks first and first + 1, both read in every row by warps 4 and 5
+    // Row h of register r of warp w lies in bank (r + h + w) mod 4, so row 0 reads the
+    // banks around first and row 1 the same banks moved up by one.
+    task starved_banks(int first);
+      int reads[2][3];
+      for (int w = 4; w < 6; w++)
+        for (int k = 0; k < 3; k++) reads[w - 4][k] = (first - 1 + k - w + 8) % 4;
+      park_all(8'hff);
+      park_all(8'h0f);
+      for (int i = 0; i < 8; i++) begin
+        push(compute_op(4 * i + (first - 6 + 8) % 4, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f,
+             8'b0100_0000);
+        push(compute_op(4 * i + (first - 7 + 8) % 4, -1, -1, SRC2_NONE, 0, 0, random_function()), 6'h3f,
+             8'b1000_0000);
+      end
+      cycles(60);
+      for (int i = 0; i < 80; i++) begin
+        for (int w = 4; w < 6; w++)
+          push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, reads[w - 4][0], 1'b1, reads[w - 4][1], SRC2_REG,
+                       reads[w - 4][2], 0, random_function()), 6'h3f, 8'(1 << w));
+      end
+      wait_quiet(3000);
+      $display("[%0d] writebacks into banks %0d and %0d while both are read in every row done", cycle, first,
+               (first + 1) % 4);
+      park_all(8'hff);
+    endtask
+
     task credit_timing();
       longint reference;
       longint delta;
@@ -2064,6 +2135,8 @@ module angolar_isu_tb;
       write_starvation();
       credit_timing();
       writeback_burst();
+      starved_banks(1);
+      starved_banks(3);
       park_all(8'hff);
       check_status();
     endtask
@@ -2328,6 +2401,7 @@ module angolar_isu_tb;
       "tap_reset": steps.run_tap_reset();
       "axi": steps.run_axi();
       "bist": steps.run_bist();
+      "bist_upset": steps.run_bist_upset();
       "park": steps.run_park();
       "backpressure": steps.run_backpressure();
       "hazards": steps.run_hazards();
