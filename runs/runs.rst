@@ -41,6 +41,10 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 013d  99288f2       sign-off        -123.4 ps  -23750 ps  -24.9 ps  18,660     7,430  not kept    104,215
 013e  uncommitted   sign-off        -123.8 ps  -18140 ps  -22.9 ps  not kept   4,485  not kept    104,286
 013f  uncommitted   sign-off        -87.2 ps   -9981 ps   -23.6 ps  not kept   7,221  not kept    106,818
+014a  8b33390       sign-off        -61.5 ps   -4576 ps   -22.6 ps  25,447     4,651  not kept    104,235
+014b  uncommitted   global route    -117.7 ps  -27169 ps  +24.8 ps  41,286     none   not kept    101,172
+014cp d027cd3       sign-off        -43.6 ps   -7353 ps   -11.6 ps  16,981     2,948  40,581 um2  102,553
+014ct d027cd3       sign-off        -127.4 ps  -860 ps    -11.8 ps  0          1,632  not kept    84,583
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012 and 013 have two rows, the partition (p) and the top (t); the top's area
@@ -75,3 +79,4 @@ Records
 - ``011-hold-grid-and-scan-order.rst``
 - ``012-views-on-extracted-wires.rst``
 - ``013-recorded-runs-and-wider-channels.rst``
+- ``014-early-memory-clock-and-longer-route.rst``
