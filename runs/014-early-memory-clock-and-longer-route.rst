@@ -217,6 +217,17 @@ than in 013a, and the partitions' clock pins miss their minimum period by
    top  fail min_period/func/SS: -0.032569 ns, u_partition0/clk; 6 of 6 endpoints miss
    top  fail hold/func/FF: -0.011787 ns, mem_ret_tag[6] to u_return_router.return_target[3]$_SDFF_PP0_/D; 2 of 39536 endpoints miss
 
+The top's drop was also measured on 014c (``--only power,ir``). It passes,
+and so does the own check of both levels' drop at 1.25 times the workload,
+which failed on 013a (3.028%). The top's ``ir`` row is removed, as is the own
+check's.
+
+::
+
+   top  ir VDD 1.82 % at 568.09 mW; VSS 1.73 %
+   ir: 0.529% + 1.824% = 2.353% at the workload's power
+   ir: 2.941% at 1.25 times that power (scaled, not simulated), limit 3%, PASS
+
 The top's lvs
 -------------
 

@@ -47,8 +47,8 @@ Earlier runs are in `runs/runs.rst`.
 | Flat timing | 0 ps or better | slow: setup -72.5 ps (partition outputs `opnd*_op`), hold +1.5 ps; fast: setup +162.3 ps, hold -19.6 ps (token queue SRAM address inside the partitions) | 013a | open |
 | Detailed routing | no violation | partition 2,948 router violations, 3,303 rule items at sign-off, no open net (014c); top 1,608 (013a) | 014c, 013a | open |
 | Partition static IR drop | at most 0.5% | 0.5286% VSS at a memory clock buffer, VDD passes, at 87.8 mW | 014c | open |
-| Top IR drop, from the bump pads | at most 1.9% | 1.9013% VDD, 1.785% VSS at 587.1 mW | 013a | open, by 0.0013% |
-| IR drop of both levels at 1.25 times the workload | at most 3% | 3.03% (0.521% + 1.901%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 013a | open |
+| Top IR drop, from the bump pads | at most 1.9% | 1.824% VDD, 1.73% VSS at 568.1 mW | 014ct | met |
+| IR drop of both levels at 1.25 times the workload | at most 3% | 2.941% (0.529% + 1.824%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 014c, 014ct | met |
 | Idle power | at most 15% of the workload | 2.8% | 013a | met |
 | Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | 013a | met |
 | Equivalence of the routed netlists | equal | both levels equal to the RTL | 013a | met |
@@ -67,13 +67,14 @@ the partition and a timing ECO stage, the early sign-off checks of both
 placed levels, the equivalence and RTL checks, clock-domain crossings and
 structure at both levels, the timing audit of both routed levels, and the own
 checks for scan shift, reset from X, BIST and TAP, idle power, equivalence
-and the design figures on run 013a's final layouts. The partition has had
+and the design figures on run 013a's final layouts, and the drop margin of
+both levels on run 014c. The partition has had
 whole recorded sign-off runs (latest 014c), the top a recorded run of every
 check but lvs (013a).
 
-Not run on run 014c's layouts: the own checks (flat timing, scan shift, reset
-from X, BIST and TAP on the netlists, idle power, design figures and the drop
-margin) and a recorded run of the top. Their figures above are run 013a's.
+Not run on run 014c's layouts: the own checks for flat timing, scan shift,
+reset from X, BIST and TAP on the netlists, idle power and the design figures,
+and a recorded run of the top. Their figures above are run 013a's.
 
 Open, each with its row in `signoff/pending`:
 
@@ -95,9 +96,8 @@ Open, each with its row in `signoff/pending`:
   `cfg_park` ports without a buffer (014c); 2 pins at the top (013a).
 - Power and IR: the partition's VSS drops 0.5286% against 0.5% at a memory
   clock buffer beside the north-east token queue register file (014c). The
-  top's VDD dropped 1.9013% against 1.9% on 013a's partition, so both levels
-  together reached 3.03% at 1.25 times the workload, against 3% (own check,
-  013a).
+  top on it drops 1.824% on VDD, within 1.9%, and both levels together reach
+  2.941% at 1.25 times the workload, within 3% (own check on 014c and 014ct).
 - The cluster's lvs does not fit in the machine: in the whole run of 013a the
   command's own process reached 42.6 GB resident (77 GB virtual) with a
   32 GB swap file added and was killed by the kernel after 39 minutes, and
