@@ -235,3 +235,13 @@ The top's lvs was tried again alone (``--only lvs -j 4``) on run 013a's
 layout with the same version of ``signoff`` (1.6d). Its process held 5 GB for
 22 minutes and then grew to 37 GB within two minutes, when it was stopped with
 5 GB of the machine left. The row in ``signoff/pending`` stays.
+
+Not run
+-------
+
+The own checks for flat timing, scan shift, reset from X, BIST and TAP on
+the netlists, idle power and the design figures were not run on 014c's
+layouts, and the top was not signed off whole or recorded on them; their
+latest figures are run 013a's. Trials 014a and 014b used placements built at
+four and three threads, 014a's tree and route twelve threads, so a clean
+rebuild at another thread count will differ in detail.
