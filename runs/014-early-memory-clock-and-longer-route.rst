@@ -236,12 +236,31 @@ layout with the same version of ``signoff`` (1.6d). Its process held 5 GB for
 22 minutes and then grew to 37 GB within two minutes, when it was stopped with
 5 GB of the machine left. The row in ``signoff/pending`` stays.
 
+Own checks on 014c
+------------------
+
+Scan shift, reset from X, BIST and TAP (with the stuck SRAM model too) and
+the design figures pass on 014c's partition and the top rebuilt on it
+(``make -k check-scan check-reset-x check-bist-netlist check-figures
+check-flat-timing FINAL=1``). The partition's registers now spread over
+174 ps of insertion at SS (mean 485.3 ps, latest 624.0 ps), and its memories
+stand 146 ps ahead of that mean at SS (339.7 ps), which is where the port
+skew of sign-off comes from. Flat timing fails at both corners; the fast
+corner was run by hand, since the check stops at the first failing corner.
+
+::
+
+   figures: clk insertion at flops, mean           485.27 ps
+   figures: clk skew across flops                  174.10 ps
+   figures: clk insertion at macros, mean          339.67 ps
+   flat: slow setup WNS -75.0 ps, hold WNS -10.1 ps      (opnd2_ready to u_partition2/u_opnd_queue.out_meta[1])
+   flat: fast setup WNS 169.3 ps, hold WNS -27.2 ps      (mem_ret_tag[6] to u_return_router.return_target[3])
+
 Not run
 -------
 
-The own checks for flat timing, scan shift, reset from X, BIST and TAP on
-the netlists, idle power and the design figures were not run on 014c's
-layouts, and the top was not signed off whole or recorded on them; their
-latest figures are run 013a's. Trials 014a and 014b used placements built at
+The own idle power check and the own equivalence of the routed netlists were
+not run on 014c's layouts, and the top was not signed off whole or recorded
+on them; their latest figures are run 013a's. Trials 014a and 014b used placements built at
 four and three threads, 014a's tree and route twelve threads, so a clean
 rebuild at another thread count will differ in detail.

@@ -37,20 +37,20 @@ Earlier runs are in `runs/runs.rst`.
 | Coverage, lines and branches | 90% | partition 99.1% / 99.0% (014c), top 99.6% / 99.6% (013a), both on the bench before the probes of commit `1af0b8f` | 014c, 013a | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition 29 and 20, top 28 and 20 with the probe bench (`signoff --only mutants`, commit `1af0b8f`); 26 and 16 (014c), 26 and 19 (013a) with the main bench alone | 1af0b8f | met |
 | Partition cells at synthesis | about 49,000 | 57,211 logic cells | 014c | recorded, over the estimate |
-| SLVT share | at most 35% | 22.1% partition, 10.5% top (final layouts) | 013a | met |
-| Partition start utilization | 62% | 62.2%, outline 205.632 x 285.120 um; cell area 13,577 um2 final | 014c | met |
+| SLVT share | at most 35% | 20.5% partition, 16.3% top (final layouts) | 014c, 014ct | met |
+| Partition start utilization | 62% | 62.2%, outline 205.632 x 285.120 um; 69.7% final | 014c | met |
 | Row channels | at most 12 um | 8.64 um | 013a | met |
 | Partition setup, slow corner | 0 ps or better | -43.6 ps, 621 endpoints (`lret_data` into the token queue's data register); outputs -24.7 ps | 014c | open |
 | Partition hold, all corners and modes | 0 ps or better | -11.6 ps at FF, 9 endpoints (operand queue output register); SS met | 014c | open |
 | Partition slew and load | sign-off's limits | 8 pins over at SS, worst 0.365 ns; 2 `cfg_park` ports without a buffer | 014c | open |
 | Top timing | 0 ps or better | setup -127.4 ps (`opnd2_ready` into a partition), partition clock pin 32.6 ps short of its minimum period, hold -11.8 ps at FF (2 endpoints) | 014ct | open |
-| Flat timing | 0 ps or better | slow: setup -72.5 ps (partition outputs `opnd*_op`), hold +1.5 ps; fast: setup +162.3 ps, hold -19.6 ps (token queue SRAM address inside the partitions) | 013a | open |
+| Flat timing | 0 ps or better | slow: setup -75.0 ps (`opnd2_ready` into the operand queue's output registers, and those to `opnd*_data`), hold -10.1 ps; fast: setup +169.3 ps, hold -27.2 ps (`mem_ret_tag` into the return router) | 014c, 014ct | open |
 | Detailed routing | no violation | partition 2,948 router violations, 3,303 rule items at sign-off, no open net (014c); top 1,608 (013a) | 014c, 013a | open |
 | Partition static IR drop | at most 0.5% | 0.5286% VSS at a memory clock buffer, VDD passes, at 87.8 mW | 014c | open |
 | Top IR drop, from the bump pads | at most 1.9% | 1.824% VDD, 1.73% VSS at 568.1 mW | 014ct | met |
 | IR drop of both levels at 1.25 times the workload | at most 3% | 2.941% (0.529% + 1.824%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 014c, 014ct | met |
 | Idle power | at most 15% of the workload | 2.8% | 013a | met |
-| Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | 013a | met |
+| Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | 014c, 014ct | met |
 | Equivalence of the routed netlists | equal | both levels equal to the RTL | 013a | met |
 | SIGNOFF PASS, both levels | pass | not signed off | 014c, 013a | open |
 
@@ -66,15 +66,14 @@ GDS with a floorplan check, scan stitching, an early memory clock branch in
 the partition and a timing ECO stage, the early sign-off checks of both
 placed levels, the equivalence and RTL checks, clock-domain crossings and
 structure at both levels, the timing audit of both routed levels, and the own
-checks for scan shift, reset from X, BIST and TAP, idle power, equivalence
-and the design figures on run 013a's final layouts, and the drop margin of
-both levels on run 014c. The partition has had
+checks for scan shift, reset from X, BIST and TAP and the design figures on
+run 014c's layouts (and the top rebuilt on them), idle power and equivalence
+on run 013a's, and the drop margin of both levels on run 014c. The partition has had
 whole recorded sign-off runs (latest 014c), the top a recorded run of every
 check but lvs (013a).
 
-Not run on run 014c's layouts: the own checks for flat timing, scan shift,
-reset from X, BIST and TAP on the netlists, idle power and the design figures,
-and a recorded run of the top. Their figures above are run 013a's.
+Not run on run 014c's layouts: the own idle power check, the own
+equivalence of the routed netlists, and a recorded run of the top. Their figures above are run 013a's.
 
 Open, each with its row in `signoff/pending`:
 
@@ -91,7 +90,9 @@ Open, each with its row in `signoff/pending`:
   up to 133 ps against 45 ps (run 014c). The top, timed on 014c's views,
   misses setup into the partitions (`opnd2_ready`, -127.4 ps) and the
   partitions' minimum period at their clock pins, which follows the
-  partition's own setup miss (run 014ct). Flat timing was last run on 013a.
+  partition's own setup miss (run 014ct). Flat timing fails by 75.0 ps
+  (setup, the same paths) and 27.2 ps (hold at FF, `mem_ret_tag` into the
+  return router).
 - Slew and load: 8 partition pins over 320 ps at SS (0.365 ns) and two
   `cfg_park` ports without a buffer (014c); 2 pins at the top (013a).
 - Power and IR: the partition's VSS drops 0.5286% against 0.5% at a memory
