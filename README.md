@@ -51,7 +51,7 @@ Earlier runs are in `runs/runs.rst`.
 | IR drop of both levels at 1.25 times the workload | at most 3% | 2.941% (0.529% + 1.824%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 014c, 014ct | met |
 | Idle power | at most 15% of the workload | 2.8% | 013a | met |
 | Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | 014c, 014ct | met |
-| Equivalence of the routed netlists | equal | both levels equal to the RTL | 013a | met |
+| Equivalence of the routed netlists | equal | both levels equal to the RTL | 014c, 014ct | met |
 | SIGNOFF PASS, both levels | pass | not signed off | 014c, 013a | open |
 
 ## What is closed and what is open
@@ -66,14 +66,14 @@ GDS with a floorplan check, scan stitching, an early memory clock branch in
 the partition and a timing ECO stage, the early sign-off checks of both
 placed levels, the equivalence and RTL checks, clock-domain crossings and
 structure at both levels, the timing audit of both routed levels, and the own
-checks for scan shift, reset from X, BIST and TAP and the design figures on
-run 014c's layouts (and the top rebuilt on them), idle power and equivalence
-on run 013a's, and the drop margin of both levels on run 014c. The partition has had
+checks for scan shift, reset from X, BIST and TAP, equivalence and the
+design figures on run 014c's layouts (and the top rebuilt on them), idle
+power on run 013a's, and the drop margin of both levels on run 014c. The partition has had
 whole recorded sign-off runs (latest 014c), the top a recorded run of every
 check but lvs (013a).
 
-Not run on run 014c's layouts: the own idle power check, the own
-equivalence of the routed netlists, and a recorded run of the top. Their figures above are run 013a's.
+Not run on run 014c's layouts: the own idle power check and a recorded run
+of the top. Their figures above are run 013a's.
 
 Open, each with its row in `signoff/pending`:
 
@@ -120,9 +120,8 @@ You need the installed `signoff` command, and the team's tools listed in
 
 - `make ci` is the test command that CI runs. It synthesizes and places both
   levels, routes them with each route bounded to 15 minutes, and proves both
-  routed netlists equal to the RTL (88 minutes on eight threads beside a
-  sign-off run, from a clean clone at commit `99288f2` with an empty HOME; 48
-  minutes on an idle machine at commit `cf1fcb0`).
+  routed netlists equal to the RTL (73 minutes on four threads beside other
+  runs, from a clean clone at commit `9533880` with an empty HOME).
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
 - `make grid-estimate GRID=scripts/grids/NAME.tcl` compares partition power
