@@ -260,7 +260,8 @@ Not run
 -------
 
 The own equivalence check proves both routed netlists (014c and the top on
-it) equal to the RTL. The own idle power check was not run on 014c's layouts, and the top was not signed off whole or recorded
-on them; their latest figures are run 013a's. Trials 014a and 014b used placements built at
-four and three threads, 014a's tree and route twelve threads, so a clean
+it) equal to the RTL. The own idle power check was not run on 014c's layouts,
+and the top was not signed off whole or recorded on them, so their latest
+figures are run 013a's. Trials 014a and 014b used placements built at four
+and three threads, and 014a's tree and route twelve threads, so a clean
 rebuild at another thread count will differ in detail.
