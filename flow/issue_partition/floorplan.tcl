@@ -104,7 +104,7 @@ foreach half {0 1} {
   foreach ram [lindex $halves $half] {
     set column [expr {2 * $half + $index / 4}]
     set row [expr {$index % 4}]
-    set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
+    set orientation [lindex $ram_orientations $column]
     set y [expr {$array_bottom + $row * $macro_pitch_y}]
     place_macro -macro_name [$ram getName] -location [list [lindex $column_x $column] $y] \
       -orientation $orientation -exact
@@ -131,16 +131,27 @@ if {[llength $queues] != 8 || $op_buffer eq ""} {
 
 set north_y [snap_up [expr {$array_top + $macro_halo}] 2.16]
 set south_y [snap_down [expr {$array_bottom - $macro_halo - $regfile_height}] 2.16]
+set queue_north_y $north_y
+set queue_south_y $south_y
+if {$queue_rows eq "edge"} {
+  set queue_north_y [snap_down [expr {$height - $regfile_height}] 2.16]
+  set queue_south_y 0.0
+}
 set index 0
 foreach queue $queues {
   set channel [expr {$index / 4}]
-  set y [expr {($index % 4) / 2 == 0 ? $north_y : $south_y}]
+  set north [expr {($index % 4) / 2 == 0}]
+  set y [expr {$north ? $queue_north_y : $queue_south_y}]
   if {$index % 2 == 0} {
     set x [snap_down [expr {[lindex $channel_left $channel] - $regfile_width}] 0.432]
     set orientation MY
   } else {
     set x [snap_up [lindex $channel_right $channel] 0.432]
     set orientation R0
+  }
+  # At the die's south edge a queue is turned over, so that its read data pins face the array
+  if {$queue_rows eq "edge" && !$north} {
+    set orientation [dict get {MY R180 R0 MX} $orientation]
   }
   place_macro -macro_name [$queue getName] -location [list $x $y] -orientation $orientation -exact
   incr index

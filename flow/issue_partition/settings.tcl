@@ -15,6 +15,10 @@ set macro_halo 2.16
 set regfile_half_regexp {g_half\[(\d)\]}
 set op_buffer_pattern {*u_op_buffer*}
 set pin_layers {M4 M6}
+# SRAM orientation by column, west to east; each channel has a mirrored column on its west side
+set ram_orientations {MY R0 MY R0}
+# Token queue register files: beside the array's ends ("array") or at the die's north and south edges ("edge")
+set queue_rows array
 set memory_pin_span 270.0
 set pin_length 0.4
 
