@@ -15,6 +15,9 @@ set skew_options {}
 if {[info exists clock_max_skew]} {
   set skew_options [list -max_skew $clock_max_skew]
 }
+if {[info exists clock_buffer_distance]} {
+  lappend skew_options -distance_between_buffers $clock_buffer_distance
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -clone_clock_gates {*}$skew_options
 set_propagated_clock [all_clocks]
 

@@ -8,11 +8,17 @@ set hold_margin 5
 # branch of their own, so that SRAM and register file inputs meet their 50 ps of hold without delay cells
 set memory_clock_lead 60
 set memory_clock_pins {clk rclk wclk}
-set memory_clock_buffer BUFx12f_ASAP7_75t_L
+# A BUFx4 drives the one small clock pin at the end of its short wire; two BUFx12f side by side at a
+# register file were the worst drop of run 014 (VSS 0.529% at memory_clock_buf_29)
+set memory_clock_buffer BUFx4_ASAP7_75t_L
 set memory_clock_buffer_delay 20
 set memory_clock_reach 25
 set memory_clock_rounds 3
 set memory_clock_tolerance 10
+# Longest clock wire between two cells of the tree, in microns. In run 014 a wire of the operand queue's
+# output gate ran 363 um with five loads across the bank array, and its far end came 100 ps later than
+# the tree stage had estimated (347 ps of slew), which is most of that run's port skew.
+set clock_buffer_distance 70
 # Sign-off's slew limit, in ps, which the tree stage repairs to
 set max_slew 320
 
