@@ -14,3 +14,18 @@ proc eco_repair_routed {rounds hold_margin rules min_layer max_layer time_limit}
 proc eco_check_wiring {} {
   check_wiring
 }
+
+# Mend the rule markers that the route left, again while the count falls; returns the count left
+proc eco_finish_route {rounds} {
+  set left [finish_route]
+  puts "report: finish_route left $left markers"
+  for {set round 1} {$round < $rounds} {incr round} {
+    set again [finish_route]
+    puts "report: finish_route left $again markers"
+    if {$again >= $left} {
+      break
+    }
+    set left $again
+  }
+  return $left
+}
