@@ -17,6 +17,9 @@ remove_fillers
 eco_repair_routed $eco_rounds $hold_margin $platform/rcx_patterns.rules \
   $min_routing_layer $max_routing_layer $route_time_limit
 
+# Mend the rule markers that the route left
+eco_finish_route 3
+
 # Fill the rows again
 filler_placement $filler_cells
 global_connect
