@@ -44,7 +44,11 @@ set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width [expr {[$regfile_master getWidth] / double($dbu)}]
 set regfile_height [expr {[$regfile_master getHeight] / double($dbu)}]
 
-set array_width [expr {$west_gap + 4 * $ram_width + 2 * $channel_width + $east_strip}]
+# The two lane channels, west and east; one width serves both unless channel_widths gives each its own
+if {![info exists channel_widths]} {
+  set channel_widths [list $channel_width $channel_width]
+}
+set array_width [expr {$west_gap + 4 * $ram_width + [lindex $channel_widths 0] + [lindex $channel_widths 1] + $east_strip}]
 set array_height [expr {3 * $macro_pitch_y + $ram_height + 2 * ($regfile_height + 2 * $macro_halo)}]
 if {[llength $outline] == 2} {
   lassign $outline width height
@@ -83,7 +87,7 @@ set array_bottom [snap_down [expr {($height - 3 * $macro_pitch_y - $ram_height) 
 set array_top [expr {$array_bottom + 3 * $macro_pitch_y + $ram_height}]
 set column_x {}
 set x $west_gap
-foreach step [list $channel_width 0 $channel_width 0] {
+foreach step [list [lindex $channel_widths 0] 0 [lindex $channel_widths 1] 0] {
   lappend column_x [snap_up $x 0.432]
   set x [expr {[lindex $column_x end] + $ram_width + $step}]
 }
