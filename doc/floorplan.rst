@@ -154,6 +154,25 @@ The early branch must start close to the pin, because ASAP7's wires are slow.
 A buffer at a distant tree net and 100 um of M5 to the pin take some 90 ps
 with the pin's 25 fF at the end, more than the lead.
 
+Each early branch ends in a BUFx4. A BUFx12f there drives nothing more, and
+two of them side by side at a register file's clock pins made the
+partition's worst drop (0.529% VSS in run 014c; 0.435% with BUFx4 in 015d).
+
+No wire of the tree runs more than 70 um between two of its cells
+(``clock_buffer_distance``). The builder estimates its wires at placement,
+where a net of the operand queue's output gate with five loads spread across
+the bank array looked short; routed over the SRAMs it came to 363 um with
+347 ps of slew at its far end, and the registers behind it stood 133 ps after
+the mean (run 014c). With the bound, the registers' clock arrival spreads over
+102.7 ps on the routed partition (174.1 ps in 014c).
+
+The lane channels stay 32.4 um wide. Both are at their capacity in the
+present outline: trial 015f gave the east channel 3.456 um more, which
+cooled it, and the west channel then overflowed along both edges.
+The SRAM and register file pins lie on the M4 tracks only upright or
+mirrored in x; turned over in y (MX), 2,916 pins had no access point
+(trial 015b).
+
 Cluster outline
 ---------------
 

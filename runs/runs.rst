@@ -45,9 +45,15 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 014b  uncommitted   global route    -117.7 ps  -27169 ps  +24.8 ps  41,286     none   not kept    101,172
 014cp d027cd3       sign-off        -43.6 ps   -7353 ps   -11.6 ps  16,981     2,948  40,581 um2  102,553
 014ct d027cd3       sign-off        -127.4 ps  -860 ps    -11.8 ps  0          1,632  not kept    84,583
+015a  uncommitted   global route    -220.6 ps  -49763 ps  +22.6 ps  20,628     none   not kept    104,403
+015b  uncommitted   global route    -124.1 ps  -30356 ps  +22.7 ps  13,384     none   not kept    102,097
+015c  uncommitted   global route    -184.5 ps  -143830 ps +21.3 ps  54,463     none   not kept    102,254
+015dp 8474b9f       sign-off        -26.5 ps   -3294 ps   -7.2 ps   16,379     3,862  40,467 um2  100,520
+015e  uncommitted   global route    -338.8 ps  -24904 ps  -10.7 ps  45,269     none   not kept    101,043
+015f  uncommitted   global route    -127.7 ps  -77096 ps  +23.5 ps  24,422     none   not kept    104,459
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
-Runs 004, 010, 011, 012 and 013 have two rows, the partition (p) and the top (t); the top's area
+Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t); the top's area
 counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
@@ -80,3 +86,4 @@ Records
 - ``012-views-on-extracted-wires.rst``
 - ``013-recorded-runs-and-wider-channels.rst``
 - ``014-early-memory-clock-and-longer-route.rst``
+- ``015-floorplan-trials-and-a-bounded-tree.rst``
