@@ -187,3 +187,30 @@ record had left out: 3.2% of the workload (PASS).
 Flat timing now fails worst on the cluster's writeback inputs into a
 partition at the fast corner (run 014c: ``mem_ret_tag`` into the top's return
 router, -27.2 ps). The cause was not traced in this run.
+
+The top on 015d
+---------------
+
+The top was rebuilt on 015d's views (six threads) and checked by sign-off
+(``--only power,ir,slack,electrical,clocks``, run 015dt). Its router left
+1,615 violations and its finish step 1,491. Slew now passes at the top, and
+only the bare port wires into the partitions remain under ``electrical``, as
+the floorplan intends. Setup into the partitions misses by less than on
+014c's views; the writeback hold misses of run 013a are back.
+
+::
+
+   top  fail setup/func/SS: -0.060557 ns, opnd2_ready to u_partition2/opnd_ready; 19 of 39432 endpoints miss, by 0.5874 ns in all
+   top  fail min_period/func/SS: -0.027178 ns, u_partition0/clk; 6 of 6 endpoints miss
+   top  fail hold/func/TT: -0.015535 ns, wb5_data[214] to u_partition5/wb_data[214]; 163 of 39536 endpoints miss
+   top  fail hold/func/FF: -0.024679 ns, wb4_data[183] to u_partition4/wb_data[183]; 620 of 39536 endpoints miss, by 6.31 ns in all
+   top  pass power (each issue_partition counts with the 86.87 mW of its own run)
+   top  pass ir: VDD 1.80 %, VSS 1.70 % at the 2890 bump points
+
+The run's ``clocks`` group did not finish: its two slow-corner audits (func
+and shift) had run single-threaded for 1 h 52 min, writing their tables ever
+more slowly (14.0 MB, 80 kB in the last 13 minutes), when the run was stopped
+to land. So the top's clock checks were not measured on 015dt, and, since
+the stopped run wrote no report, the own check of both levels' drop margin
+did not run on 015d and 015dt. From the two drop logs by hand (not the
+check): (0.435% + 1.80%) x 1.25 = 2.79% against 3%.

@@ -49,6 +49,7 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 015b  uncommitted   global route    -124.1 ps  -30356 ps  +22.7 ps  13,384     none   not kept    102,097
 015c  uncommitted   global route    -184.5 ps  -143830 ps +21.3 ps  54,463     none   not kept    102,254
 015dp 8474b9f       sign-off        -26.5 ps   -3294 ps   -7.2 ps   16,379     3,862  40,467 um2  100,520
+015dt 8474b9f       sign-off        -60.6 ps   -587 ps    -24.7 ps  0          1,615  not kept    80,716
 015e  uncommitted   global route    -338.8 ps  -24904 ps  -10.7 ps  45,269     none   not kept    101,043
 015f  uncommitted   global route    -127.7 ps  -77096 ps  +23.5 ps  24,422     none   not kept    104,459
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========

@@ -30,7 +30,7 @@ The partition's figures come from run 015d (`runs/015-floorplan-trials-and-a-bou
 a whole `signoff` run with `--record` on the flow of commit `8474b9f`, and
 the top's from run 013a (`runs/013-recorded-runs-and-wider-channels.rst`,
 commit `7c362da`, every check but lvs) unless the Run column says otherwise.
-Run 015dt is the top rebuilt on 015d's views and checked by `signoff --only power,ir,slack,electrical,clocks`.
+Run 015dt is the top rebuilt on 015d's views and checked by `signoff --only power,ir,slack,electrical,clocks` (clocks stopped unfinished).
 Earlier runs are in `runs/runs.rst`.
 
 | Target | Goal | Measured | Run | State |
@@ -51,7 +51,7 @@ Earlier runs are in `runs/runs.rst`.
 | Detailed routing | no violation | partition 3,862 router violations, 3,131 after the router's finish step, 3,575 rule items at sign-off, no open net (015d); top 1,566 rule items (013a), 1,491 router violations after the finish step on 015d's views (015dt) | 015d, 013a | open |
 | Partition static IR drop | at most 0.5% | 0.435% VSS, 0.381% VDD at 86.9 mW | 015d | met |
 | Top IR drop, from the bump pads | at most 1.9% | 1.80% VDD, 1.70% VSS | 015dt | met |
-| IR drop of both levels at 1.25 times the workload | at most 3% | 2.941% (0.529% + 1.824%, scaled by 1.25, own script, since `signoff` has no setting that scales power) | 014c, 014ct | met |
+| IR drop of both levels at 1.25 times the workload | at most 3% | 2.941% (0.529% + 1.824%, scaled by 1.25, own script, since `signoff` has no setting that scales power) on 014c and 014ct; not run on 015d and 015dt, whose top run was stopped before its report (by hand from the drop logs: 2.79%) | 014c, 014ct | met on 014c |
 | Idle power | at most 15% of the workload | 3.2% (also 3.2% on 014c) | 015d, 015dt | met |
 | Scan shift, reset from X, BIST and TAP | pass | pass on the final netlists of both levels | 015d, 015dt | met |
 | Equivalence of the routed netlists | equal | both levels equal to the RTL | 015d, 015dt | met |
@@ -71,12 +71,14 @@ placed levels, the equivalence and RTL checks, clock-domain crossings and
 structure at both levels, the timing audit of both routed levels, and the own
 checks for scan shift, reset from X, BIST and TAP, equivalence, idle power
 and the design figures on run 015d's layouts (and the top rebuilt on them),
-and the drop margin of both levels on run 015d. The partition has had whole
+and the drop margin of both levels on run 014c. The partition has had whole
 recorded sign-off runs (latest 015d), the top a recorded run of every check
 but lvs (013a).
 
 Not run on run 015d's layouts: a recorded run of the top, whose drc, lvs and
-routing figures above are run 013a's.
+routing figures above are run 013a's; the top's clock checks, whose run was
+stopped after 1 h 52 min in its slow-corner audits; and the own drop margin
+check, which reads that run's report.
 
 Open, each with its row in `signoff/pending`:
 
@@ -125,8 +127,8 @@ You need the installed `signoff` command, and the team's tools listed in
 
 - `make ci` is the test command that CI runs. It synthesizes and places both
   levels, routes them with each route bounded to 15 minutes, and proves both
-  routed netlists equal to the RTL (73 minutes on four threads beside other
-  runs, from a clean clone at commit `9533880` with an empty HOME).
+  routed netlists equal to the RTL (38 minutes on four threads beside other
+  runs, from a clean clone at commit `8a05e92` with an empty HOME).
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
 - `make grid-estimate GRID=scripts/grids/NAME.tcl` compares partition power
