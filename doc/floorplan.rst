@@ -95,10 +95,15 @@ track. Every macro has a 2.16 um halo that is kept free of rows.
 
 The eight token-queue register files stand at the two ends of their lanes'
 channel, two at each end, one halo away from the end of the bank array. Each
-stands over the end of the SRAM column beside the channel, with its pins at
-the channel's edge, so the whole 32.4 um mouth is left for the wires between
-the channel and the band. Inside the channel they left 15.7 um of it, where
-the router's worst places lay (run 014). Moving them 10 um further out, with a
+stands over the end of the SRAM column beside the channel, so the whole
+32.4 um mouth is left for the wires between the channel and the band. Inside
+the channel they left 15.7 um of it, where the router's worst places lay
+(run 014). Each queue also stands 8.64 um back from the channel's edge
+(queue_setback). With its pins in line with the SRAM's pin edge, the queue
+extended that edge's wall of pins to the die's north edge, and the wires that
+turn from the east channel into the north band crowded along it: global
+routing was 16,379 tracks over its adjusted capacity, against 7,256 set back
+(run 016). Moving them 10 um further out, with a
 soft blockage over the channel mouth, made global routing worse (run 003). The op buffer stands at
 the inner edge in the north band, next to the select logic and the memory
 request registers, which the placer draws to the inner-edge pins.

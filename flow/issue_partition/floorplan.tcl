@@ -117,9 +117,11 @@ foreach half {0 1} {
 }
 
 # Token queues at the ends of the lane channels, op buffer near the inner edge
-# Each queue stands over the end of the SRAM column beside its channel, pins at the channel's edge, so that
-# the channel's mouth stays open for the wires between the channel and the band (run 014: the router's
-# worst places lay in the 15.7 um that queues inside the channel left)
+# Each queue stands over the end of the SRAM column beside its channel, so that the channel's mouth stays
+# open for the wires between the channel and the band (run 014: the router's worst places lay in the
+# 15.7 um that queues inside the channel left). It also stands queue_setback back from the channel's edge,
+# since a queue whose pins line up with the SRAM's pin edge walls off the wires that turn from the channel
+# into the band (run 016: global route overflow 16,379 tracks flush, 7,256 set back by 8.64 um).
 set queues {}
 set op_buffer {}
 foreach regfile [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $regfiles] {
@@ -147,10 +149,10 @@ foreach queue $queues {
   set north [expr {($index % 4) / 2 == 0}]
   set y [expr {$north ? $queue_north_y : $queue_south_y}]
   if {$index % 2 == 0} {
-    set x [snap_down [expr {[lindex $channel_left $channel] - $regfile_width}] 0.432]
+    set x [snap_down [expr {[lindex $channel_left $channel] - $regfile_width - $queue_setback}] 0.432]
     set orientation MY
   } else {
-    set x [snap_up [lindex $channel_right $channel] 0.432]
+    set x [snap_up [expr {[lindex $channel_right $channel] + $queue_setback}] 0.432]
     set orientation R0
   }
   # At the die's south edge a queue is turned over, so that its read data pins face the array

@@ -19,6 +19,8 @@ set pin_layers {M4 M6}
 set ram_orientations {MY R0 MY R0}
 # Token queue register files: beside the array's ends ("array") or at the die's north and south edges ("edge")
 set queue_rows array
+# Distance of each token queue from its channel's edge, over its SRAM column, in microns
+set queue_setback 8.64
 set memory_pin_span 270.0
 set pin_length 0.4
 
