@@ -1,8 +1,8 @@
 # Issue partition timing ECO settings
 
-# No repair round while the route still has thousands of violations, since each round
-# routes the whole block again and the extracted timing is not yet worth repairing
-set eco_rounds 0
+# One repair round on the extracted wires, now that the route ends with hundreds of violations
+# rather than thousands (run 016: 844, setup -15.4 ps at the slow corner before any repair)
+set eco_rounds 1
 
 # Fillers and decaps of every threshold voltage, since rows hold all three
 set filler_cells {}
