@@ -210,6 +210,25 @@ set_io_pin_constraint -pin_names $memory -region [format "right:%.3f-%.3f" [expr
 set_io_pin_constraint -pin_names $inner -region "right:*"
 # Lengthen the pin shapes, so the router finds a via place on each beside its neighbours
 set_pin_length -hor_length $pin_length -ver_length $pin_length
-place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0
+# Keep edge pins off the M6 straps, which the grid runs to the die's west and east edges
+# Pins placed before the grid stood up to 0.012 um from a strap (run 016: 539 end-of-line keep-out
+# violations at the edges after detailed routing).
+set exclusions {}
+set strap_width [dict get $strap_m6 width]
+set low [expr {[dict get $strap_m6 offset] - $strap_width / 2.0 - $strap_pin_clearance}]
+set high [expr {$low + 2 * $strap_width + [dict get $strap_m6 spacing] + 2 * $strap_pin_clearance}]
+for {set base 0.0} {$base + $low < $height} {set base [expr {$base + [dict get $strap_m6 pitch]}]} {
+  foreach edge {left right} {
+    lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $base + $low)}] [expr {min($height, $base + $high)}]]
+  }
+}
+# Keep inner-edge pins clear of the op buffer, whose M4 supply shapes lie 3.7 um from the edge
+# (run 016: 186 router violations there between those shapes and lret_data and mreq pins)
+if {$op_buffer ne ""} {
+  set box [$op_buffer getBBox]
+  lappend exclusions -exclude [format "right:%.3f-%.3f" [expr {[$box yMin] / double($dbu) - $macro_halo}] \
+    [expr {[$box yMax] / double($dbu) + $macro_halo}]]
+}
+place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0 {*}$exclusions
 puts [format "floorplan: %d pins beside the array, %d handshake, %d in the north band, %d in the south band, %d memory, %d inner" \
   [llength $beside] [llength $handshake] [llength $north_band] [llength $south_band] [llength $memory] [llength $inner]]

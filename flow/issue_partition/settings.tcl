@@ -34,6 +34,10 @@ set tap_distance 25
 
 # Power grid
 set supply_pin_layer M6
+# M6 straps, in microns: each pitch holds a VSS and a VDD strap, centred offset and offset + width + spacing up
+set strap_m6 {width 0.16 spacing 0.096 pitch 5.4 offset 0.5}
+# Room kept clear of edge pins on each side of an M6 strap pair, in microns
+set strap_pin_clearance 0.13
 
 # Placement
 set unbuffered_ports {}
