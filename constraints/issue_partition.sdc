@@ -61,13 +61,18 @@ set_output_delay {*}$outside -min 0 $inner_outputs
 
 # Outer edge
 # Operand and writeback pins abut the cluster edge, so they carry the cluster's own 320 ps budget.
+# At the cluster these ports are timed from a spine register on another branch of the tree, whose
+# 5% derates cost about 40 ps each way (run 016: writeback hold -25 ps, operand output setup -40 ps
+# and opnd_ready setup -53 ps at the cluster, each met in the partition), so the partition keeps
+# that much of the budget in hand at both ends.
+set outer_margin 40.0
 set outer_budget [expr {320.0 / 909.0 * $period}]
 set outer_inputs [get_ports -filter "direction == input" {opnd_* wb_*}]
 set outer_outputs [get_ports -filter "direction == output" {opnd_* wb_*}]
-set_input_delay {*}$outside -max $outer_budget $outer_inputs
-set_input_delay {*}$outside -min 0 $outer_inputs
-set_output_delay {*}$outside -max $outer_budget $outer_outputs
-set_output_delay {*}$outside -min 0 $outer_outputs
+set_input_delay {*}$outside -max [expr {$outer_budget + $outer_margin}] $outer_inputs
+set_input_delay {*}$outside -min [expr {-$outer_margin}] $outer_inputs
+set_output_delay {*}$outside -max [expr {$outer_budget + $outer_margin}] $outer_outputs
+set_output_delay {*}$outside -min [expr {-$outer_margin}] $outer_outputs
 
 # Scan ports in func
 if {$mode eq "func"} {
