@@ -7,11 +7,6 @@ open_stage 5_global_place
 estimate_parasitics -placement
 
 # Port buffers, then slew, load and fanout repair
-# Ports that run straight to a partition pin keep a bare wire, since the partition's own port
-# buffer drives them.
-foreach pattern $unbuffered_ports {
-  set_dont_touch [get_nets $pattern]
-}
 buffer_ports
 # Keep each port's net to its port buffer alone, so that later repairs neither put hold cells ahead of
 # the buffer nor take the buffer out (run 014: cfg_park[4] and cfg_park[6] met logic with no buffer,

@@ -5,6 +5,13 @@ source flow/save.tcl
 
 open_stage 4_scan_swap
 
+# Keep a bare wire on ports that run straight to a partition pin, since the partition's own port
+# buffer drives them. This comes before placement, whose timing repair else buffers these nets and
+# the buffers then stay (run 016q: a buffer 34 um off opnd4_data[776] gave 1.9 ns of setup miss).
+foreach pattern $unbuffered_ports {
+  set_dont_touch [get_nets $pattern]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Stitch the chains on the first placement, then let the placer take in the new nets
