@@ -134,7 +134,13 @@ The outside delay of an inner-edge port is therefore 0.6 x 909 ps = 545.4 ps.
 
 The operand and writeback ports (``opnd_*`` and ``wb_*``) sit on the outer
 edge, which is the cluster's own outer edge. They abut the lanes directly, so
-they carry the cluster's 320 ps outside budget unchanged.
+they carry the cluster's 320 ps outside budget. The partition keeps another
+40 ps in hand at both ends of it: a maximum delay of 360 ps and a minimum of
+-40 ps. At the cluster these ports are timed from a spine register on another
+branch of the clock tree than the partition's registers, and the 5% derates
+on the two branches cost about 40 ps each way. On run 016p's views the cluster
+missed writeback hold by 25 ps, operand output setup by 40 ps and
+``opnd_ready`` setup by 53 ps, where the partition met each of them.
 
 ============================================== ========== ===================
 Ports                                          Budget     Edge
@@ -143,7 +149,7 @@ Ports                                          Budget     Edge
 ``qpop``, ``cfg_*``, ``stat_*``, ``bist_*``    545.4 ps   inner (east)
 ``rst_n``, ``scan_en``, ``test_mode``,
 ``scan_in``, ``scan_out``                      545.4 ps   inner (east)
-``opnd_*``, ``wb_*``                           320 ps     outer (west)
+``opnd_*``, ``wb_*``                           320 ps     outer (west), 40 ps in hand
 ============================================== ========== ===================
 
 The partition's ``rst_n`` comes from the top's reset pipeline, so inside the

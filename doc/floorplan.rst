@@ -133,6 +133,15 @@ layers hold. The bank array blocks M4 up to the outer edge, so the outer
 column stands 3.456 um in from the edge, and the M4 pins beside it climb to M5
 and M6 in that gap.
 
+The M6 supply straps run to the west and east edges in VSS and VDD pairs,
+one pair every 5.4 um. Pins keep 0.13 um clear of each pair, and the inner
+edge has no pins beside the op buffer (its 28 um plus a halo at each end),
+whose M4 supply shapes stand 3.7 um from the edge. The pins are placed before
+the grid, and without these gaps some stood 0.012 um from a strap: run 016p
+ended its route with 539 end-of-line keep-out markers at the edges, and
+sign-off's lvs found 10 shorts there. The gaps take 12.5% of each edge, so an
+edge holds about 15.9 pins a micron, and the bands still hold their pins.
+
 Partition clock tree
 --------------------
 
