@@ -52,9 +52,24 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 015dt 8474b9f       sign-off        -60.6 ps   -587 ps    -24.7 ps  0          1,615  not kept    80,716
 015e  uncommitted   global route    -338.8 ps  -24904 ps  -10.7 ps  45,269     none   not kept    101,043
 015f  uncommitted   global route    -127.7 ps  -77096 ps  +23.5 ps  24,422     none   not kept    104,459
+016a  uncommitted   global route    -124.1 ps  -30190 ps  +25.0 ps  16,379     none   not kept    100,520
+016b  uncommitted   global route    -129.7 ps  -20510 ps  +25.6 ps  17,717     none   not kept    102,993
+016c  uncommitted   global route    -107.6 ps  -7541 ps   +20.9 ps  18,661     none   not kept    105,544
+016d  uncommitted   global route    -80.4 ps   -5345 ps   +11.5 ps  19,125     none   not kept    102,200
+016e  uncommitted   global route    -181.9 ps  -53550 ps  -3.5 ps   16,909     none   not kept    105,088
+016f  uncommitted   detailed route  -123.4 ps  -80352 ps  +23.6 ps  12,098     9,254  not kept    103,507
+016g  uncommitted   global route    -105.6 ps  -35228 ps  +18.9 ps  18,253     none   not kept    105,917
+016h  uncommitted   global route    -152.2 ps  -75760 ps  +15.3 ps  9,132      none   not kept    103,041
+016i  uncommitted   global route    -203.9 ps  -92881 ps  +25.9 ps  short      none   not kept    105,617
+016j  uncommitted   detailed route  -109.7 ps  -26334 ps  +27.4 ps  7,256      844    not kept    101,904
+016k  uncommitted   global route    -233.9 ps  -115385 ps +25.4 ps  short      none   not kept    105,357
+016m  uncommitted   global route    -160.5 ps  -74036 ps  +26.8 ps  1,978      none   not kept    101,022
+016p  f94b87a       sign-off        -3.3 ps    -32.0 ps   +0.1 ps   7,256      24     not kept    101,941
+016q  cb38099       sign-off        -61.2 ps   -29860 ps  +0.5 ps   7,068      0      not kept    102,144
+016qt e31326c       sign-off        -68.8 ps   -739 ps    -16.1 ps  0          257    not kept    81,744
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
-Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t); the top's area
+Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and run 016q has the top in 016qt; the top's area
 counts the six partitions. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
@@ -88,3 +103,4 @@ Records
 - ``013-recorded-runs-and-wider-channels.rst``
 - ``014-early-memory-clock-and-longer-route.rst``
 - ``015-floorplan-trials-and-a-bounded-tree.rst``
+- ``016-queue-setback-and-port-margins.rst``
