@@ -148,8 +148,8 @@ ir              0.435% VSS, 0.381% VDD         0.542% VSS, 0.542% VDD
    FAIL  ir       drop/VDD: 0.54157 % (at most 0.5), 3.79 mV at rebuffer29301 (88.506, 242.19)
 
 Every rule marker and short left is at the two inner-edge pins just outside
-the gap beside the op buffer (239.8 to 272.1 um), at its two ends: the gap
-keeps one halo clear of the op buffer, which is not enough at its corners.
+the gap beside the op buffer (239.8 to 272.1 um), at its two ends, where
+the grid's M4 via pads at x 205.26 um reach past the gap (one at 272.43 um).
 The drop rose with the denser north band, at repair buffers above the west
 channel's mouth.
 

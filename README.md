@@ -87,8 +87,8 @@ Open, each with its row in `signoff/pending`:
 - Routing. The partition's router closes its route, but sign-off finds 2
   shorts (VDD to `lret_data[104]` and `lret_data[289]` on M4), 4 drc markers
   and 1 lvs short, all at the two inner-edge pins just outside the pin gap
-  beside the op buffer (run 016q). The gap keeps one halo clear of the op
-  buffer, which is not enough at its corners. The top's router leaves 257
+  beside the op buffer (run 016q), where the grid's M4 via pads at x 205.26 um
+  reach past the gap. The top's router leaves 257
   markers after its finish step on 016q's views (016qt).
 - Timing. The partition misses setup by 61.2 ps (922 endpoints, `lret_data`
   into the token queue's data register and `mreq_ready` into the memory
