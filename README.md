@@ -127,8 +127,8 @@ You need the installed `signoff` command, and the team's tools listed in
 
 - `make ci` is the test command that CI runs. It synthesizes and places both
   levels, routes them with each route bounded to 15 minutes, and proves both
-  routed netlists equal to the RTL (38 minutes on four threads beside other
-  runs, from a clean clone at commit `8a05e92` with an empty HOME).
+  routed netlists equal to the RTL (69 minutes on four threads, from a clean
+  clone at commit `b2efacc` with an empty HOME).
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
 - `make grid-estimate GRID=scripts/grids/NAME.tcl` compares partition power
