@@ -145,11 +145,14 @@ register, so a pop granted in cycle c makes its credit usable in c+3.
 Register banks
 --------------
 
-Row h of register r of warp w is in bank ``(r + h + w) mod 4`` at bank row
-``16w + 2(r/4) + h``. Bank row bit 6 selects the macro pair and bits 5 to 0
-address the macros. The low macro of each pair holds bits 0 to 255 of the row
-and the high macro bits 256 to 511. A bank reads at most one row a cycle and
-its two pairs are separate macros.
+Row h of register r of warp w is in bank ``(r + h + w) mod 4``, at row
+``16(w mod 4) + 2(r/4) + h`` of macro pair ``(w0 + w1 + w2 + r2) mod 2``,
+where w0 to w2 are the bits of w and r2 is bit 2 of r. The pair follows the
+warp's parity and the register so that the warps of one kind, and the
+registers of one warp, spread over both pairs, and a queued write then finds
+its pair free in many cycles in which the bank reads. The low macro of each
+pair holds bits 0 to 255 of the row and the high macro bits 256 to 511. A bank
+reads at most one row a cycle and its two pairs are separate macros.
 
 The bank scheduler gives each bank to the lowest operand that needs it. An
 operand that finds its bank taken by a lower operand, or its macro pair taken

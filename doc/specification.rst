@@ -134,10 +134,11 @@ the depth select, the crossbar and the channel wire in the same cycle.
 Register file
 ~~~~~~~~~~~~~
 
-Row h of register r of warp w is in bank ``(r + h + w) mod 4``, at bank row
-``16w + 2(r/4) + h``, so the two rows of a register lie in different banks
-and no two rows of a bank collide. Bank row bit 6 selects the upper or lower
-macro pair.
+Row h of register r of warp w is in bank ``(r + h + w) mod 4``, so the two
+rows of a register lie in different banks. Within the bank it is at row
+``16(w mod 4) + 2(r/4) + h`` of macro pair ``(w0 + w1 + w2 + r2) mod 2``
+(the parity of the warp's bits and bit 2 of r), and no two rows of a bank
+collide.
 Each bank is 128 rows of 512 bits made of two macros deep and two wide. The
 four banks allow four accesses a cycle. Each bank has a write queue of two
 rows, which drains in any cycle in which the bank is not read. A read yields

@@ -7,7 +7,7 @@ module isu_bank #(
   input logic rst,
   input logic test_enable,
 
-  // read port, bank row {warp, reg[4:2], row}
+  // read port, bank row as isu_pkg::bank_row gives it
   input logic read_en,
   input logic [6:0] read_addr,
   output logic [ROW_BITS-1:0] read_data,
@@ -55,7 +55,7 @@ module isu_bank #(
   assign head_data = read_ptr[0] ? entry_data[0] : entry_data[1];
   assign {drain_warp, drain_reg, drain_row} = read_ptr[0] ? entry_tag[0] : entry_tag[1];
   assign head_age = read_ptr[0] ? age[0] : age[1];
-  assign write_addr = {drain_warp, drain_reg[4:2], drain_row};
+  assign write_addr = isu_pkg::bank_row(drain_warp, drain_reg, drain_row);
 
   // A full queue with another row waiting for it, or an entry in its eighth
   // cycle, takes its macro pair from reads. The scheduler sees write_urgent and

@@ -60,7 +60,8 @@ module isu_operand #(
   logic is_token;
   logic [2:0][4:0] source;
   logic [2:0][1:0] bank;
-  logic [3:0] blocked;
+  logic [2:0] read_pair;
+  logic [2:0] blocked;
   logic [2:0] can_read;
   logic [2:0] issue;
   logic done;
@@ -136,18 +137,22 @@ module isu_operand #(
   assign source[1] = schedule_op[OP_SRC1_HI:OP_SRC1_LO];
   assign source[2] = schedule_op[OP_SRC2_HI:OP_SRC2_LO];
 
-  // map each source row to its bank
+  // map each source row to its bank and macro pair
   for (genvar k = 0; k < 3; k++) begin : g_bank_map
+    logic [6:0] row_in_bank;
+
     assign bank[k] = source[k][1:0] + {1'b0, schedule_row} + schedule_warp[1:0];
+    assign row_in_bank = bank_row(schedule_warp, source[k], schedule_row);
+    assign read_pair[k] = row_in_bank[6];
+    assign blocked[k] = write_urgent[bank[k]] && write_pair[bank[k]] == read_pair[k];
   end
 
   // Give each bank to the lowest operand that wants it, unless a queued write
-  // has taken the macro pair of this warp. The losers read in a later cycle.
-  assign blocked = write_urgent & ~(write_pair ^ {4{schedule_warp[2]}});
-  assign can_read[0] = !blocked[bank[0]];
-  assign can_read[1] = !blocked[bank[1]]
+  // has taken the operand's macro pair. The losers read in a later cycle.
+  assign can_read[0] = !blocked[0];
+  assign can_read[1] = !blocked[1]
     && !(schedule_left[0] && is_reg[0] && bank[0] == bank[1]);
-  assign can_read[2] = !blocked[bank[2]]
+  assign can_read[2] = !blocked[2]
     && !(schedule_left[0] && is_reg[0] && bank[0] == bank[2])
     && !(schedule_left[1] && is_reg[1] && bank[1] == bank[2]);
 
@@ -163,7 +168,7 @@ module isu_operand #(
     for (int k = 2; k >= 0; k--) begin
       if (issue[k] && is_reg[k]) begin
         bank_read[bank[k]] = 1'b1;
-        bank_addr[bank[k]] = {schedule_warp, source[k][4:2], schedule_row};
+        bank_addr[bank[k]] = bank_row(schedule_warp, source[k], schedule_row);
       end
     end
   end
