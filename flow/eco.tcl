@@ -5,6 +5,7 @@ source flow/save.tcl
 source flow/$level/eco.tcl
 # The repair and wiring check procedures, from the tools' hook
 source $::env(ECO_HOOK)
+source $::env(ROUTE_HOOK)
 
 set ::clock_tree_built 1
 open_stage 9_detail_route {slow fast}
@@ -30,7 +31,7 @@ global_connect
 check_placement -verbose
 eco_check_wiring
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+extract_routed $platform/rcx_patterns.rules
 recenter_ports
 
 # Mend the hold ends that the repair left

@@ -1,6 +1,7 @@
 # Final stage
 
 source flow/open.tcl
+source $::env(ROUTE_HOOK)
 
 set ::clock_tree_built 1
 open_stage 10_eco
@@ -14,6 +15,6 @@ write_def $final_dir/$level.def
 write_verilog $final_dir/$level.v
 write_sdc $final_dir/$level.sdc
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+extract_connected $platform/rcx_patterns.rules
 write_spef $final_dir/$level.spef
 puts "report: final views of $level in $final_dir"

@@ -104,21 +104,21 @@ $$($(1)_DIR)/8_global_route.odb: $$($(1)_DIR)/stamps/global_route
 	$$(call run_stage,$(1),global_route)
 
 # Detailed route
-$$($(1)_DIR)/stamps/detail_route: $$($(1)_DIR)/8_global_route.odb flow/detail_route.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+$$($(1)_DIR)/stamps/detail_route: $$($(1)_DIR)/8_global_route.odb flow/detail_route.tcl $$(ROUTE_HOOK) $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/stamps/detail_route
 	$$(call run_stage,$(1),detail_route)
 
 # Timing ECO on the routed database
-$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_detail_route.odb flow/eco.tcl flow/hold_mend.tcl flow/$(1)/eco.tcl $$(ECO_HOOK) $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_detail_route.odb flow/eco.tcl flow/hold_mend.tcl flow/$(1)/eco.tcl $$(ECO_HOOK) $$(ROUTE_HOOK) $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/stamps/eco
 	$$(call run_stage,$(1),eco)
 
 # Final database, GDS and views
-$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/10_eco.odb flow/final.tcl flow/merge_gds.py flow/views.tcl $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+$$($(1)_DIR)/stamps/final: $$($(1)_DIR)/10_eco.odb flow/final.tcl flow/merge_gds.py flow/views.tcl $$(ROUTE_HOOK) $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
@@ -163,7 +163,7 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Views of the partition for the top, from its newest stage database, one corner a session
-$(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_slow.lib: $(BUILD)/issue_partition/6_detail_place.odb flow/views.tcl
+$(PARTITION_VIEW_DIR)/issue_partition.lef $(PARTITION_VIEW_DIR)/issue_partition_slow.lib: $(BUILD)/issue_partition/6_detail_place.odb flow/views.tcl $(ROUTE_HOOK)
 	for corner in slow typical fast; do \
 	  env LEVEL=issue_partition BUILD_DIR=$(BUILD)/issue_partition CORNER=$$corner $(PLACE_AND_ROUTE) flow/views.tcl \
 	    > $(BUILD)/issue_partition/logs/views_$$corner.log 2>&1 || { tail -20 $(BUILD)/issue_partition/logs/views_$$corner.log; exit 1; }; \

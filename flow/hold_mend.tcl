@@ -53,12 +53,11 @@ for {set pass 1} {$pass <= $hold_mend_passes} {incr pass} {
   global_route -end_incremental
 
   # Route the new wires, fill the rows and time them again
-  detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-    -output_drc $build_dir/reports/10_hold_mend_drc.rpt -verbose 1 -droute_time_limit $route_time_limit
+  route_detailed $min_routing_layer $max_routing_layer $build_dir/reports/10_hold_mend_drc.rpt $route_time_limit
   eco_finish_route 3
   filler_placement $filler_cells
   global_connect
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+  extract_routed $platform/rcx_patterns.rules
   recenter_ports
 }
 check_placement -verbose

@@ -1,6 +1,7 @@
 # Partition views
 
 source flow/open.tcl
+source $::env(ROUTE_HOOK)
 
 set corner $::env(CORNER)
 set view_dir $build_dir/views
@@ -43,7 +44,7 @@ if {$stage eq "6_detail_place"} {
   set_propagated_clock [all_clocks]
   # Hand the extraction to the timer, which else times the views without wires (run 011's clock tree
   # read 265 ps here against 454 ps from the final SPEF)
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults -for_timing
+  extract_routed $platform/rcx_patterns.rules
 }
 if {$stage ne "6_detail_place"} {
   recenter_ports $view_dir/${level}_views.sdc
