@@ -360,6 +360,16 @@ module angolar_isu_tb;
   logic [2047:0] idle_snapshot;
   longint last_progress_cycle;
 
+  // status lag and instruction edge watches, served by the probes
+  bit status_lag_probe;
+  bit status_lag;
+  realtime status_lag_end_edge;
+  realtime status_lag_start_edge;
+  bit watch_instruction_edge;
+
+  // never assigned, so it shows whether the run started from random values
+  logic [63:0] power_up_noise;
+
   // probes for timing checks
   longint operand_cycle[6][8][2];
   longint request_cycle[6][2];
@@ -485,6 +495,10 @@ module angolar_isu_tb;
     upset_srams = '0;
     watch_round_robin = 0;
     requests_in_order = 0;
+    status_lag = 0;
+    status_lag_end_edge = 0;
+    status_lag_start_edge = 0;
+    watch_instruction_edge = 0;
     last_progress_cycle = 0;
     op_ready_low_run = 0;
     op_ready_low_longest = 0;
@@ -2379,6 +2393,310 @@ module angolar_isu_tb;
       check_status();
     endtask
 
+    // sustained mix whose pop rows read registers in two banks and write one
+    task run_workload_pop_rows();
+      int periods = 800;
+      int pop_sources = 2;
+      int pop_writes = 1;
+      string lanes = "fixed";
+      string label;
+      int next_dst[8];
+      longint start_rows[6];
+      longint start_cycle;
+      real lowest = 2.0;
+      real rate;
+      void'($value$plusargs("pop_sources=%d", pop_sources));
+      void'($value$plusargs("pop_writes=%d", pop_writes));
+      void'($value$plusargs("lanes=%s", lanes));
+      label = $sformatf("pop_rows_%0dr%0dw_%s", pop_sources, pop_writes, lanes);
+      for (int p = 0; p < 6; p++) begin
+        lane_latency_min[p] = lanes == "random" ? 1 : 30;
+        lane_latency_max[p] = lanes == "random" ? 64 : 30;
+        lane_reorder[p] = 0;
+      end
+      memory_latency_min = 6;
+      memory_latency_max = 12;
+      power_up(1'b0);
+      kind_all(8'h0f);
+      park_all(8'h00);
+
+      // registers 0 to 15 once, then periods of 12 rows with loads four periods ahead of their pops
+      init_registers(6'h3f, 8'hff, 16);
+      for (int w = 0; w < 8; w++) next_dst[w] = 16;
+      for (int k = 0; k < periods + 4; k++) begin
+        int queue = k % 4;
+        if (k < periods)
+          push(load_op($urandom_range(15, 0), queue, random_mask(), 19'($urandom)), 6'h3f, 8'(1 << queue));
+        if (k >= 4) begin
+          int warp = 4 + queue;
+          int first = $urandom_range(15, 0);
+          int second = 4 * $urandom_range(3, 0) + (first + $urandom_range(3, 1)) % 4;
+          push(make_op(KIND_COMPUTE, pop_writes != 0, next_dst[warp], pop_sources >= 1, first,
+                       pop_sources >= 2, second, SRC2_POP, 0, queue, random_function()),
+               6'h3f, 8'(1 << warp));
+          if (pop_writes != 0) next_dst[warp] = next_dst[warp] == 31 ? 16 : next_dst[warp] + 1;
+        end
+        if (k < periods)
+          for (int warp = 4; warp < 8; warp++) begin
+            int first = $urandom_range(15, 0);
+            int second = 4 * $urandom_range(3, 0) + (first + $urandom_range(3, 1)) % 4;
+            push(compute_op(next_dst[warp], first, second, SRC2_NONE, 0, 0, random_function()),
+                 6'h3f, 8'(1 << warp));
+            next_dst[warp] = next_dst[warp] == 31 ? 16 : next_dst[warp] + 1;
+          end
+      end
+      $display("[%0d] %0d periods queued: pops read %0d registers and write %0d, lanes %s (%0d to %0d cycles), L1 6 to 12 cycles",
+               cycle, periods, pop_sources, pop_writes, lanes, lane_latency_min[0], lane_latency_max[0]);
+
+      // warm up, then measure
+      cycles(3000);
+      start_cycle = cycle;
+      for (int p = 0; p < 6; p++) start_rows[p] = rows_at_port[p];
+      for (int slice = 0; slice < 6; slice++) begin
+        cycles(1000);
+        $display("[%0d] partition 0 at %0.4f rows a cycle so far", cycle,
+                 real'(rows_at_port[0] - start_rows[0]) / real'(cycle - start_cycle));
+      end
+      if (source_queue.size() == 0) fail("bench error: the program ran dry inside the window");
+      for (int p = 0; p < 6; p++) begin
+        rate = real'(rows_at_port[p] - start_rows[p]) / real'(cycle - start_cycle);
+        $display("FIGURE %s_p%0d %0.4f", label, p, rate);
+        if (rate < lowest) lowest = rate;
+      end
+      $display("FIGURE %s_lowest %0.4f", label, lowest);
+
+      // finish the program and compare the counters
+      wait_quiet(12000);
+      park_all(8'hff);
+      check_status();
+      if (lowest < 0.99)
+        fail($sformatf("lowest partition issued %0.4f rows a cycle with pop rows that read %0d registers and write %0d, the sustained mix needs 0.99",
+                       lowest, pop_sources, pop_writes));
+    endtask
+
+    // Update-DR of BIST_START acts on the falling edge of tck
+    task update_edge_tck_stopped();
+      logic [255:0] out;
+      logic [31:0] status;
+      longint fall_cycle = -1;
+      int falls = op_ready_falls;
+      tap.to_idle();
+      load_instruction(IR_BIST_START);
+      tap.dr_scan_halted(1, 256'd1, out);
+      for (int n = 0; n < 1500; n++) begin
+        @(posedge clk);
+        if (fall_cycle < 0 && !op_ready) fall_cycle = cycle;
+      end
+      axi_value(ADDR_BIST_STAT, status);
+      if (fall_cycle < 0) begin
+        fail($sformatf("case A: no BIST in 1500 cycles with tck stopped low in Update-DR of BIST_START (op_ready stayed high, BIST_STAT %02h)",
+                       status));
+      end else begin
+        $display("[%0d] case A: op_ready fell %0.1f cycles after the falling edge in Update-DR, tck stopped", cycle,
+                 real'(fall_cycle) - (tap.update_time / period_ns));
+        if ((real'(fall_cycle) - tap.update_time / period_ns) > 12.0)
+          fail("case A: BIST started more than 12 cycles after the falling edge in Update-DR");
+        if (status !== 32'h22) fail($sformatf("case A: BIST_STAT %02h with tck stopped, expected 22", status));
+      end
+      tap.resume_to_idle();
+      cycles(1000);
+      if (op_ready_falls - falls != 1)
+        fail($sformatf("case A: %0d BIST runs for one start once tck ran again", op_ready_falls - falls));
+      axi_expect(ADDR_BIST_STAT, 32'h22, RESP_OKAY);
+      model.forget_registers();
+    endtask
+
+    // a start whose Update-DR falls shortly before rst_n rises
+    task update_edge_at_release(int lead);
+      logic [255:0] out;
+      logic [31:0] status;
+      realtime target;
+      realtime released;
+      longint low_run = 0;
+      longint low_longest = 0;
+      @(posedge clk);
+      rst_n_next = 1'b0;
+      source_queue.delete();
+      bist_at_release = 1;
+      cycles(2);
+      fork
+        tap.dr_scan(1, 256'd1, out);
+        begin
+          while (!tap.update_coming) @(posedge clk);
+          target = tap.coming_time + 30.0 + real'(lead) * period_ns;
+          while ($realtime + 1.5 * period_ns <= target) @(posedge clk);
+          rst_n_next = 1'b1;
+          @(negedge clk);
+          released = $realtime;
+        end
+      join
+      $display("[%0d] rst_n rose %0.2f cycles after the falling edge in Update-DR", cycle,
+               (released - tap.update_time) / period_ns);
+      for (int n = 0; n < 900; n++) begin
+        @(posedge clk);
+        if (cycle > release_cycle + 12) begin
+          if (!op_ready) low_run++;
+          else low_run = 0;
+          if (low_run > low_longest) low_longest = low_run;
+        end
+      end
+      bist_at_release = 0;
+      axi_value(ADDR_BIST_STAT, status);
+      $display("[%0d] case B, falling edge %0d cycles before the release: BIST_STAT %02h, op_ready low for %0d cycles after the reset",
+               cycle, lead, status, low_longest);
+      if (low_longest > 16)
+        fail($sformatf("case B: start whose Update-DR fell %0d cycles before rst_n rose ran BIST after the reset (op_ready low %0d cycles, BIST_STAT %02h)",
+                       lead, low_longest, status));
+      else if (status !== 32'h10)
+        fail($sformatf("case B: BIST_STAT %02h after a start %0d cycles before the release, expected 10",
+                       status, lead));
+      model.forget_registers();
+      cycles(200);
+    endtask
+
+    // trst_n 5 ns after the falling edge in Update-DR
+    task update_edge_trst();
+      logic [255:0] out;
+      logic [31:0] status;
+      int falls;
+      tap.to_idle();
+      load_instruction(IR_BIST_START);
+      falls = op_ready_falls;
+      op_ready_low_longest = 0;
+      fork
+        tap.dr_scan(1, 256'd1, out);
+        begin
+          while (!tap.update_coming) @(posedge clk);
+          @(negedge tck);
+          #5.0;
+          tap.hold_trst(25.0);
+        end
+      join
+      cycles(1000);
+      axi_value(ADDR_BIST_STAT, status);
+      $display("[%0d] case C, trst_n 5 ns after the falling edge in Update-DR: %0d BIST runs, BIST_STAT %02h",
+               cycle, op_ready_falls - falls, status);
+      if (op_ready_falls - falls != 1 || status !== 32'h22)
+        fail($sformatf("case C: a start that the core sees 3 cycles after the falling edge in Update-DR was lost to trst_n 5 ns after that edge (%0d runs, BIST_STAT %02h, expected one run and 22)",
+                       op_ready_falls - falls, status));
+      else if (op_ready_low_longest < 640)
+        fail($sformatf("case C: op_ready low for only %0d cycles", op_ready_low_longest));
+      model.forget_registers();
+      check_idcode();
+    endtask
+
+    task run_tap_update_edge();
+      int leads[] = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 12, 20};
+      power_up(1'b0);
+      cycles(40);
+      update_edge_tck_stopped();
+      tap.to_idle();
+      load_instruction(IR_BIST_START);
+      foreach (leads[i]) update_edge_at_release(leads[i]);
+      update_edge_trst();
+
+      // instruction updates, watched by the probes where they are bound
+      watch_instruction_edge = 1;
+      load_instruction(IR_BYPASS);
+      load_instruction(IR_IDCODE);
+      check_idcode();
+      watch_instruction_edge = 0;
+    endtask
+
+    // first reset from a random power-up state, rst_n and trst_n falling together before the first clk edge
+    task run_powerup();
+      int reset_cycles = 16;
+      logic [31:0] status;
+      void'($value$plusargs("reset_cycles=%d", reset_cycles));
+      if ($test$plusargs("tck_stopped")) tap.tck_halt = 1;
+      #0.05;
+      rst_n <= 1'b1;
+      tap.trst_n = 1'b1;
+      #0.15;
+      rst_n <= 1'b0;
+      tap.trst_n = 1'b0;
+      tap.tms = 1'b1;
+      fork
+        begin
+          repeat (24) @(posedge clk);
+          tap.trst_n = 1'b1;
+        end
+      join_none
+      repeat (reset_cycles) @(posedge clk);
+      rst_n_next = 1'b1;
+      @(negedge clk);
+      wait_ready();
+      if (power_up_noise === '0 || power_up_noise === '1)
+        fail("bench error: flops did not start at random values (build with --x-initial unique, run with +verilator+rand+reset+2)");
+      axi_value(ADDR_BIST_STAT, status);
+      $display("[%0d] power-up with rst_n low %0d cycles and tck %s: BIST_STAT %02h", cycle, reset_cycles,
+               tap.tck_halt ? "stopped" : "running", status);
+      if (status !== 32'h00)
+        fail($sformatf("BIST_STAT %02h after the power-up reset with no TAP scan, expected 00", status));
+    endtask
+
+    // captures of BIST_STATUS with one status synchronizer a tck edge behind the others
+    task poll_status(ref bit stop, ref int captures, ref int mixed_end, ref int mixed_start);
+      logic [255:0] out;
+      while (!stop) begin
+        tap.dr_scan(7, '0, out);
+        captures++;
+        if (status_lag_end_edge != 0 && tap.capture_time > status_lag_end_edge - 1.0
+            && tap.capture_time < status_lag_end_edge + 1.0) mixed_end++;
+        if (status_lag_start_edge != 0 && tap.capture_time > status_lag_start_edge - 1.0
+            && tap.capture_time < status_lag_start_edge + 1.0) mixed_start++;
+        if (out[STAT_DONE] && (!out[2] || !out[6]))
+          fail($sformatf("BIST_STATUS captured at %0.1f ns shows done 1 with fail %b and SRAM 0's fail bit %b (status %06b) after a run that failed on SRAM 0",
+                         tap.capture_time, out[2], out[6], out[5:0]));
+      end
+    endtask
+
+    task run_bist_status_coherent();
+      logic [31:0] status;
+      bit stop;
+      int captures = 0;
+      int mixed_end = 0;
+      int mixed_start = 0;
+      if (!status_lag_probe) begin
+        fail("bench error: bist_status_coherent needs the probes of tb/isu_probes.sv");
+        return;
+      end
+      power_up(1'b0);
+      cycles(40);
+      upset_srams = 150'd1;
+      bist_by_axi(6'b000110, 1, 150'd1);
+      tap.reset_by_tms();
+      load_instruction(IR_BIST_STATUS);
+      status_lag = 1;
+
+      // sweep the start against the polls, so that some capture meets each lagged edge
+      for (int offset = 0; offset < 14; offset++) begin
+        stop = 0;
+        status_lag_end_edge = 0;
+        status_lag_start_edge = 0;
+        fork
+          poll_status(stop, captures, mixed_end, mixed_start);
+          begin
+            cycles(5 + 23 * offset);
+            bist_expected = 1;
+            axi_write(ADDR_BIST_CTRL, 32'd1, 4'b0001, RESP_OKAY);
+            do axi_value(ADDR_BIST_STAT, status); while (!status[STAT_DONE] && !finished);
+            bist_expected = 0;
+            cycles(700);
+            stop = 1;
+          end
+        join
+        model.forget_registers();
+        $display("[%0d] start offset %0d tck: %0d captures so far, %0d met the lagged fail bit and %0d the lagged done bit",
+                 cycle, offset, captures, mixed_end, mixed_start);
+      end
+      status_lag = 0;
+      if (mixed_end == 0 || mixed_start == 0)
+        fail($sformatf("bench error: the lagged status edges met %0d and %0d captures, each needs one", mixed_end,
+                       mixed_start));
+      axi_expect(ADDR_BIST_STAT, 32'h06, RESP_OKAY);
+    endtask
+
   endclass
 
   // run selection
@@ -2407,6 +2725,10 @@ module angolar_isu_tb;
       "hazards": steps.run_hazards();
       "credits": steps.run_credits();
       "tap": steps.run_tap();
+      "tap_update_edge": steps.run_tap_update_edge();
+      "powerup": steps.run_powerup();
+      "workload_pop_rows": steps.run_workload_pop_rows();
+      "bist_status_coherent": steps.run_bist_status_coherent();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     if (failures != 0) begin

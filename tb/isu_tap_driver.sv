@@ -18,6 +18,12 @@ module isu_tap_driver (
   realtime coming_time;
   bit update_coming;
 
+  // time of the last Capture-DR edge
+  realtime capture_time;
+
+  // tck holds low while set
+  bit tck_halt;
+
   initial begin
     tck = 1'b0;
     tms = 1'b1;
@@ -26,10 +32,15 @@ module isu_tap_driver (
     in_reset_state = 1;
     update_coming = 0;
     update_time = 0;
+    capture_time = 0;
+    tck_halt = 0;
 
     // start off the core clock's grid
     #3.3;
-    forever #10 tck = ~tck;
+    forever begin
+      #10;
+      if (tck || !tck_halt) tck = ~tck;
+    end
   end
 
   // one tck period with the given tms and tdi, returning tdo
@@ -173,6 +184,7 @@ module isu_tap_driver (
     step_tms(1'b1);
     step_tms(1'b0);
     step_tms(1'b0);
+    capture_time = $realtime;
     shift(length, data_in, data_out);
     update_coming = 1;
     coming_time = $realtime;
@@ -181,6 +193,31 @@ module isu_tap_driver (
     update_time = $realtime;
     update_coming = 0;
     tms = 1'b0;
+    @(posedge tck);
+  endtask
+
+  // Scan into Update-DR and stop tck low right after its falling edge there.
+  task automatic dr_scan_halted(input int length, input logic [255:0] data_in,
+                                output logic [255:0] data_out);
+    to_idle();
+    step_tms(1'b1);
+    step_tms(1'b0);
+    step_tms(1'b0);
+    capture_time = $realtime;
+    shift(length, data_in, data_out);
+    update_coming = 1;
+    coming_time = $realtime;
+    step_tms(1'b1);
+    @(negedge tck);
+    tck_halt = 1;
+    update_time = $realtime;
+    update_coming = 0;
+  endtask
+
+  // run tck again and leave Update-DR for Run-Test/Idle
+  task automatic resume_to_idle();
+    tms = 1'b0;
+    tck_halt = 0;
     @(posedge tck);
   endtask
 
