@@ -3,7 +3,11 @@
 BENCH_DIR ?= build/bench
 BENCH_THREADS ?= 4
 BENCH_RUNS ?= test=workload test=pop_every test=idle test=reset test=tap_reset test=axi \
-	test=bist test=park test=backpressure test=hazards test=credits test=tap test=bist_upset
+	test=bist test=park test=backpressure test=hazards test=credits test=tap test=bist_upset \
+	test=tap_update_edge test=powerup,verilator+rand+reset+2,verilator+seed+106 \
+	test=workload_pop_rows test=workload_pop_rows,lanes=random \
+	test=workload_pop_rows,pop_sources=1,lanes=random \
+	test=workload_pop_rows,pop_writes=0,lanes=random test=bist_status_coherent
 BENCH_PERIOD_NS ?= 0.909
 
 # kit cells that the RTL instantiates, read as a library
@@ -34,4 +38,28 @@ bench: $(BENCH_DIR)/angolar_isu_tb
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Power-up states for the first reset, one random start a run
+# Each seed gives every flop and synchronizer a new random value, and the
+# reset length and a stopped tck vary with it.
+POWERUP_SEEDS ?= 1500
+
+.PHONY: bench-powerup
+bench-powerup: $(BENCH_DIR)/angolar_isu_tb
+	@mkdir -p $(BENCH_DIR)/powerup; rm -f $(BENCH_DIR)/powerup/*.log; \
+	for first in $$(seq 1 100 $(POWERUP_SEEDS)); do \
+		seq $$first $$((first + 99)) | xargs -P $(BENCH_THREADS) -I{} sh -c ' \
+			seed={}; length=$$((16 + 8 * (seed % 3))); stop=""; \
+			if [ $$((seed % 4)) -eq 3 ]; then stop=+tck_stopped; fi; \
+			log=$(BENCH_DIR)/powerup/seed_$$seed.log; \
+			$(BENCH_DIR)/angolar_isu_tb +test=powerup +verilator+rand+reset+2 +verilator+seed+$$seed \
+				+reset_cycles=$$length $$stop +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+			if grep -q "BENCH FAIL" $$log || ! grep -q "^BENCH PASS" $$log; then \
+				echo "seed $$seed, rst_n $$length cycles$${stop:+, tck stopped}: $$(grep -m1 "BENCH FAIL" $$log)"; \
+			else rm -f $$log; fi'; \
+		echo "powerup: seeds 1 to $$((first + 99)) run, $$(ls $(BENCH_DIR)/powerup | wc -l) failed"; \
+	done; \
+	failed=$$(ls $(BENCH_DIR)/powerup | wc -l); \
+	echo "powerup: $$failed of $(POWERUP_SEEDS) power-up states failed"; \
 	test $$failed -eq 0
