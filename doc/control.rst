@@ -61,8 +61,10 @@ AXI handshake
 -------------
 
 Every AXI output comes from a flip-flop on ``clk_axi``, and every ready and
-valid is cleared by reset. The spine also gates the readies and valids at the
-port, so that they are low from the first cycle in which ``rst_n`` is low.
+valid is cleared by reset. At the port the spine also ANDs the readies and
+valids with a copy of the synchronized reset on ``clk_axi``, which falls before
+these registers are reset and rises before they answer again (Spine, "Clocks
+and reset").
 
 A write needs both channels at once. The slave raises ``awready`` and
 ``wready`` together for one cycle after an edge at which it saw ``awvalid``

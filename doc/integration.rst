@@ -57,7 +57,9 @@ master must run on that clock. ``tck`` is asynchronous to ``clk``.
 ``rst_n`` must be held low for at least 16 ``clk`` cycles with ``clk``
 running. The L1 and the lanes must be reset with the cluster, drop every
 outstanding return and writeback, and reload the 8 return credits before
-``rst_n`` rises.
+``rst_n`` rises. The op source and the AXI master are reset with the cluster
+too. A transfer that one of them presents from the eighth cycle of the reset
+and holds is accepted once after the release.
 
 Port budgets
 ------------

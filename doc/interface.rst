@@ -140,11 +140,12 @@ or zeros where the operand is absent. When ``dst_en`` is set the lanes must
 later write both rows of ``dst`` back. A load sends two memory requests with
 the addresses in rows 0 and 1 of ``src0`` and fills the next token of
 ``queue``. A store sends two write requests, with addresses from ``src0`` and
-data from ``src1``. Loads and stores send nothing to the lanes and write no
-register. Load data reaches the registers only through a token pop and a
-compute op. Fields that a kind does not use are ignored, except that
-``dst_en`` on a load or store is ignored and ``src2_sel`` on a load or store
-must be 0.
+data from ``src1``. A load or store with ``src0_en`` clear sends zero
+addresses, and a store with ``src1_en`` clear sends zero data. Loads and stores
+send nothing to the lanes and write no register. Load data reaches the
+registers only through a token pop and a compute op. Fields that a kind does
+not use are ignored, ``dst_en`` on a load or store among them, but
+``src2_sel`` on a load or store must be 0.
 
 Distribution
 ~~~~~~~~~~~~
@@ -196,12 +197,13 @@ A warp may issue the row 0 of its next op when all of the following hold:
 
 Among the warps that may issue, access warps come before compute warps, so
 loads run ahead of the pops that need them, and within each kind the warp
-that issued least recently is chosen. The register banks limit the rate: an instruction with three
-register sources, or with two sources in one bank, takes more than one cycle
-a row, and the register of row h of register r of warp w is in bank
-``(r + h + w) mod 4``. Full rate is sustained by ops with at most two
-register sources in different banks, with a writeback, together with the
-loads and pops of the sustained mix below.
+that issued least recently is chosen. After reset, warp 0 counts as the least
+recently granted, then warp 1, up to warp 7. The register banks limit the
+rate: an instruction with three register sources, or with two sources in one
+bank, takes more than one cycle a row, and the register of row h of register r
+of warp w is in bank ``(r + h + w) mod 4``. Full rate is sustained by ops
+with at most two register sources in different banks, with a writeback,
+together with the loads and pops of the sustained mix below.
 
 A park takes effect only before a row 0, so an instruction always issues
 both rows. A parked warp keeps its buffered ops, and its outstanding
@@ -240,11 +242,12 @@ Tokens and loads
 
 Each partition has four token queues of 8 tokens, each token two rows. A load
 reserves the token at the tail of its queue when its row 0 issues, and its
-two requests carry the token's slot in their tags. A pop takes the token at
-the head of its queue, reading row 0 with the op's row 0 and row 1 with its
-row 1, and frees it. So tokens are popped in the order in which their loads
-issued, whichever warps issue the pops. A token can be popped once both of
-its rows have returned. Returns may arrive in any order, and a return never
+two requests carry the token's slot in their tags. Each queue uses its slots
+in order, from slot 0 after reset. A pop takes the token at the head of its
+queue, reading row 0 with the op's row 0 and row 1 with its row 1, and frees
+it. So tokens are popped in the order in which their loads issued, whichever
+warps issue the pops. A token can be popped once both of its rows have
+returned. Returns may arrive in any order, and a return never
 meets a pop of its own token, since a token is popped only when it is full.
 
 Loads need a credit for their queue. After reset the spine hands each queue
@@ -280,9 +283,10 @@ The memory port carries one request a cycle for the whole cluster, so the
 issue rate of one row per cycle in every partition is sustained by this mix.
 In every 12 rows that a partition issues, 2 are load rows, at most 2 are pop
 rows, and 8 are rows of compute ops with two register sources in different
-banks and a destination. With ``mem_req_ready`` always high, any lane latency
-and no other stall, every partition then issues at least 0.99 rows per cycle.
-If every compute op pops a token instead, each pop needs a load of two
+banks and a destination. A pop row may also read up to two registers in
+different banks and write one. With ``mem_req_ready`` always high, any lane
+latency and no other stall, every partition then issues at least 0.99 rows
+per cycle. If every compute op pops a token instead, each pop needs a load of two
 requests, and the memory port gives each partition one request in six
 cycles. A partition then issues one load and one pop every 12 cycles, which
 is 4 rows in 12 cycles.
@@ -349,8 +353,10 @@ whole word with the expected background.
 A start comes from BIST_CTRL or from the TAP. It is accepted only when every
 partition has been idle for the last 16 ``clk`` cycles, or since the end of
 a reset, and no BIST is running. So a warp that was just parked, or an op
-still on its way to a partition, makes it refuse. A BIST_CTRL write starts BIST when byte strobe 0
-is set and data bit 0 is 1, and BIST_CTRL reads 0. An accepted start clears BIST_FAIL
+still on its way to a partition, makes it refuse. An op accepted on the edge
+at which the BIST_CTRL write transfers does not make that start refuse, and
+it waits in its partition's intake until the run ends. A BIST_CTRL write
+starts BIST when byte strobe 0 is set and data bit 0 is 1, and BIST_CTRL reads 0. An accepted start clears BIST_FAIL
 and the fail, refused and dropped bits, sets running and clears done.
 BIST_FAIL reads 0 while done is 0, and holds the last run's result while
 done is 1. A
@@ -398,7 +404,8 @@ toggling, which covers the two-flop synchronizer, the reset pipeline to the
 partitions, the clock-gate latches and one ``clk_axi`` period. The L1 and the
 lanes are reset with the cluster: before ``rst_n`` is released they must drop
 every outstanding load return and writeback, and the L1 must reload its 8
-return credits.
+return credits. The op source and the AXI master are reset with the cluster
+too.
 
 The reset reaches the logic through a synchronizer and a register
 pipeline. From the eighth ``clk`` cycle after ``rst_n`` falls until the
@@ -409,7 +416,9 @@ are low, and no port accepts a transfer. What the ports do in the first seven
 cycles is undefined, since the cluster's environment is being reset too. The
 cluster is ready at most 12 ``clk`` cycles after ``rst_n`` rises, and a
 transfer presented from the first cycle after the release is held until then
-and accepted normally.
+and accepted normally. A transfer that the op source or the AXI master
+presents from the eighth cycle of the reset and holds is accepted once after
+the release.
 
 After ``rst_n`` every warp is parked and of the compute kind, every buffer
 and token queue is empty, no write is pending, the spine hands out the token

@@ -199,10 +199,12 @@ writeback skid      2        ``wb_ready`` is decided a cycle ahead without the
 bank write queue    2        as specified, drained as described above
 ==================  =======  =================================================
 
-``wb_ready`` for the next cycle is high when the rows left in the skid after
-this cycle's move into the banks, plus one if ``wb_ready`` is high now, are at
-most one. The skid fills, and ``wb_ready`` falls, only while the target bank's
-queue is full.
+The skid runs on the root clock. At each root clock edge ``wb_ready`` for the
+next cycle is set high when the rows left in the skid after this cycle's move
+into the banks, plus one if ``wb_ready`` is high now, are at most one. It keeps
+its value while the root gate is closed, so it is 0 from reset until the gate
+first opens. The skid fills, and ``wb_ready`` falls, only while the target
+bank's queue is full.
 
 ``opnd_ready`` and ``mreq_ready`` reach only the gate enable of the output
 register, its valid flop, the queue pointers and the room counter, so every
@@ -279,9 +281,11 @@ Reset
 ``rst_n`` is registered once and becomes the synchronous local reset. Every
 output valid and ready, ``qpop``, ``stat_issue`` and the status outputs are
 flops that are cleared at the first clock edge of the local reset and stay low
-until it ends. The reset empties every queue, clears the scoreboard, the token
-queues and the credit counters, sets the age matrix to the warp order and
-resets the room counters to the queue sizes. SRAM contents are kept.
+until it ends. ``opnd_valid`` and ``wb_ready`` are also ANDed at the pins with
+a second register of ``rst_n``. The reset empties every queue, clears the
+scoreboard, the token queues and the credit counters, and resets the room
+counters to the queue sizes. After reset, warp 0 counts as the least recently
+granted, then warp 1, up to warp 7. SRAM contents are kept.
 
 Settled behaviour
 -----------------
@@ -292,7 +296,8 @@ follows.
 * The intake's head op is popped at the row-0 grant, not at row 1. The row-1
   grant uses a copy of the op held in the select.
 * The outputs go low at the first edge of the local reset, which is one cycle
-  after the partition's reset register rises.
+  after the partition's reset register rises. ``opnd_valid`` and ``wb_ready``
+  go low a cycle earlier, with that register.
 * Three register sources in three different banks are read in one cycle. The
   rate limit of three-source ops comes from the bank time that their writes
   need.

@@ -79,15 +79,27 @@ With the minimum reset of 16 cycles the spine's local reset is high for 16
 edges, which covers that ``clk_axi`` edge, the gate latches and the flush of
 the unreset copy registers in the slices.
 
-The handshake outputs that the interface keeps low from the first cycle of
-``rst_n`` are ANDed with ``rst_n`` itself at the top: ``op_ready``, every
-``opnd<p>_valid`` and ``wb<p>_ready``, ``mem_req_valid``, ``mem_ret_credit``,
-``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-``s_axi_rvalid``. This path from the asynchronous input is combinational and
-ends at output ports only. No flop samples ``rst_n`` outside the synchronizer.
-Inside, a transfer that the gated port hides in the cycles before the pipeline
-asserts is discarded by the reset that follows. ``op_space`` reads all ones
-from edge F+5 until ops are accepted again.
+Each handshake output is ANDed with a copy of the synchronized reset that falls
+before the logic behind the output is reset, so no port completes a transfer
+that the reset then clears.
+
+=========================================  ==========================  ==========  ==========
+Outputs                                    Mask                        Falls       Rises
+=========================================  ==========================  ==========  ==========
+``op_ready``                               ``u_reset_sync`` output     F+1         R+1
+``mem_req_valid``, ``mem_ret_credit``      copy at the south end       F+2         R+2
+AXI readies and valids                     copy on ``clk_axi``         F+2 or F+3  R+2 or R+3
+``opnd<p>_valid``, ``wb<p>_ready``         partition's registered      F+5         R+5
+                                           copy of its ``rst_n`` pin
+=========================================  ==========================  ==========  ==========
+
+Edge F is the first or, when the synchronizer misses the fall, the second edge
+after ``rst_n`` falls, so every output is low from the eighth cycle, as the
+interface requires. Each mask rises before the logic behind it runs again,
+while the output register is still clear. No flop samples ``rst_n`` outside
+the synchronizer. Between a mask and the reset behind it the logic can still
+take a transfer that the masked port hides, and the reset then discards it.
+``op_space`` reads all ones from edge F+5 until ops are accepted again.
 
 Op distributor
 --------------
