@@ -54,8 +54,9 @@ signoff:
 routed-all: issue_partition-route angolar_isu-route
 	$(MAKE) equivalence-issue_partition equivalence-angolar_isu
 
-# CI bounds each detailed route to 15 minutes, which leaves violations but runs every stage
+# CI bounds each detailed route to 15 minutes, so that every stage runs in its time. Markers that the
+# bounded route leaves fail the routed gate like negative slack, unless signoff/pending lists them.
 ci: export ROUTE_TIME_LIMIT = 900
-ci: lock check-lanes function-issue_partition function-angolar_isu placed-all early-issue_partition early-angolar_isu \
-  routed-all
+ci: lock check-lanes check-routed-bad-input function-issue_partition function-angolar_isu placed-all \
+  early-issue_partition early-angolar_isu routed-all check-routed
 	@echo "ci: every check passed"

@@ -11,7 +11,8 @@ include tools/equivalence.mk
 
 .PHONY: own-checks own-checks-bad-inputs check-scan check-reset-x check-bist-netlist \
 	check-idle-power check-figures check-flat-timing check-scan-issue_partition check-scan-angolar_isu \
-	check-reset-x-issue_partition check-reset-x-angolar_isu check-ir-margin power-liberty
+	check-reset-x-issue_partition check-reset-x-angolar_isu check-ir-margin power-liberty \
+	check-routed check-routed-bad-input
 
 OWN_CHECKS = check-scan check-reset-x check-bist-netlist check-idle-power check-figures check-flat-timing \
 	check-ir-margin equivalence-issue_partition equivalence-angolar_isu
@@ -92,6 +93,24 @@ check-flat-timing:
 	  env CORNER=$$corner BUILD=$(BUILD) THREADS=$(THREADS) $(PLACE_AND_ROUTE) scripts/flat_timing.tcl \
 	    | grep '^flat:'; test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
+
+# Router markers and slack after detailed routing
+# The gate's rule, with the pending rows that hold an item open, is in scripts/routed_gate.py --help.
+check-routed: check-routed-issue_partition check-routed-angolar_isu
+
+check-routed-%: $(BUILD)/%/9_detail_route.odb
+	mkdir -p $(CHECKS_DIR)/routed/$*
+	for corner in slow fast; do \
+	  env LEVEL=$* BUILD_DIR=$(BUILD)/$* CORNER=$$corner REPORT_DIR=$(CHECKS_DIR)/routed/$* \
+	    $(PLACE_AND_ROUTE) scripts/routed_timing.tcl > $(CHECKS_DIR)/routed/$*/$$corner.log 2>&1 \
+	    || { tail -20 $(CHECKS_DIR)/routed/$*/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/routed_gate.py $* $(BUILD)/$*/reports/9_route_drc.rpt --newer-than $(BUILD)/$*/stamps/detail_route \
+	  --slack slow=$(CHECKS_DIR)/routed/$*/slow.slack --slack fast=$(CHECKS_DIR)/routed/$*/fast.slack
+
+# Run the routed gate on its own cases, the bad ones among them
+check-routed-bad-input:
+	bash tests/routed_gate.sh $(CHECKS_DIR)/bad/routed
 
 # Drop at 1.25 times the workload's power
 check-ir-margin:

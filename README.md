@@ -123,10 +123,23 @@ You need the installed `signoff` command, and the team's tools listed in
 `tools/README.rst`.
 
 - `make ci` is the test command that CI runs. It synthesizes and places both
-  levels, routes them with each route bounded to 15 minutes, and proves both
+  levels, routes them with each route bounded to 15 minutes, proves both
   routed netlists equal to the RTL (69 minutes on four threads, from a clean
   clone at commit `b2efacc` with an empty HOME; not run again on the flow of
-  run 017).
+  run 017), and then gates each routed level (`make check-routed`). The gate
+  counts the markers in the router's report and times the extracted route at
+  the slow and fast corners. A level fails on any marker and on any negative
+  setup or hold slack, unless `signoff/pending` holds a row
+  `own:check-routed-LEVEL:ITEM` (ITEM is `markers`, `setup` or `hold`) whose
+  reason names a figure that covers the run. For markers this is the first
+  count written as `N markers`, which must be at least the count left. For
+  slack it is the first negative figure in ps (`-42.0 ps`), which the worst
+  slack over both corners must not fall below. A row without such a figure
+  holds nothing open, and a row for an item that passes fails the gate, as
+  does a missing, stale or unreadable report. The 15-minute route can end
+  with markers, and these fail CI until a row lists them or the route closes
+  in its time. `make check-routed-bad-input`, also part of `make ci`, holds
+  the gate to its cases in `tests/cases/routed`, bad inputs among them.
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
 - `make grid-estimate GRID=scripts/grids/NAME.tcl` compares partition power
