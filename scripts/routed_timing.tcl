@@ -1,7 +1,7 @@
 # Slack of a routed level at one corner
 
 source flow/open.tcl
-source $::env(EXTRACT_HOOK)
+source $::env(ROUTE_HOOK)
 
 set corner $::env(CORNER)
 set report_dir $::env(REPORT_DIR)
