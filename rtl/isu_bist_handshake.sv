@@ -13,15 +13,13 @@ module isu_bist_handshake (
   output logic start,
   input logic accepted,
 
-  // a standing request was acknowledged in reset
+  // a request standing at the end of a reset was acknowledged without a start
   output logic dropped
 );
 
   logic request_sync;
-  logic out_of_reset_1;
-  logic out_of_reset_2;
-  logic reset_early;
-  logic reset_request;
+  logic was_reset;
+  logic drop;
 
   // synchronize the request; this synchronizer is never reset
   isu_sync2 u_request_sync (
@@ -30,37 +28,35 @@ module isu_bist_handshake (
     .q(request_sync)
   );
 
-  // take a new request unless a register start goes first
-  assign start = !rst && request_sync && !acknowledge && !hold;
+  // remember a reset in the cycle before
+  always_ff @(posedge clk) begin
+    was_reset <= rst;
+  end
 
-  // Let the acknowledge follow the request during reset, so that a start
-  // standing at a core reset completes its handshake without running.
+  // drop a request that stands when a reset ends
+  assign drop = !rst && was_reset && request_sync && !acknowledge;
+
+  // take a new request unless a register start goes first
+  assign start = !rst && !was_reset && request_sync && !acknowledge && !hold;
+
+  // Raise no acknowledge during a reset. The TAP then holds a standing request until the reset
+  // ends, and that request, which trst_n clears after power-up, decides dropped. A record kept in
+  // the core's unreset flops would not survive every power-up state.
   always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge <= request_sync;
-    end else if (start) begin
+      acknowledge <= acknowledge && request_sync;
+    end else if (start || drop) begin
       acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
     end
   end
 
-  // remember the last two cycles out of reset
+  // record the dropped start until the next accepted one
   always_ff @(posedge clk) begin
-    out_of_reset_1 <= !rst;
-    out_of_reset_2 <= out_of_reset_1;
-  end
-
-  // Clear in the first two cycles of a reset and count a request from the
-  // third. The synchronizer holds arbitrary values for two cycles after
-  // power-up, and a real request stands for two tck periods at least.
-  assign reset_early = rst && (out_of_reset_1 || out_of_reset_2);
-  assign reset_request = rst && !out_of_reset_1 && !out_of_reset_2 && request_sync;
-
-  always_ff @(posedge clk) begin
-    if (reset_early || accepted) begin
+    if (rst || accepted) begin
       dropped <= 1'b0;
-    end else if (reset_request) begin
+    end else if (drop) begin
       dropped <= 1'b1;
     end
   end

@@ -42,6 +42,7 @@ module isu_tap (
   localparam logic [31:0] IDCODE_VALUE = 32'h1A15_0001;
   localparam int unsigned STATUS_BITS = 156;
   localparam int unsigned DONE_BIT = 1;
+  localparam int unsigned FAIL_BIT = 2;
 
   tap_state_t state;
   tap_state_t state_next;
@@ -50,6 +51,7 @@ module isu_tap (
   logic [STATUS_BITS-1:0] data_shift;
   logic acknowledge_sync;
   logic [5:0] status_sync;
+  logic done_settled;
   logic select_idcode;
   logic select_status;
   logic select_start;
@@ -94,7 +96,9 @@ module isu_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update the instruction on the falling edge, as IEEE 1149.1 does in Update-IR and
+  // Test-Logic-Reset.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -124,9 +128,13 @@ module isu_tap (
     .q(acknowledge_sync)
   );
 
-  // Capture the fail bits without synchronizers, masked by the synchronized
-  // done bit. They change only when done rises, two tck edges before the
-  // synchronized copy can show it.
+  // Report done only while the synchronized fail bit equals the OR of the held fail bits. The
+  // two synchronizers can resolve one change a tck edge apart, and a capture must never show the
+  // new done with the old fail.
+  assign done_settled = status_sync[DONE_BIT] && status_sync[FAIL_BIT] == |fail_result;
+
+  // Capture the fail bits without synchronizers, masked by the settled done bit. They change
+  // only when done rises, two tck edges before the synchronized copy can show it.
   always_ff @(posedge tck) begin
     if (state == CAPTURE_DR) begin
       data_shift <= '0;
@@ -134,7 +142,8 @@ module isu_tap (
         data_shift[31:0] <= IDCODE_VALUE;
       end
       if (select_status) begin
-        data_shift <= {fail_result & {150{status_sync[DONE_BIT]}}, status_sync};
+        data_shift <= {fail_result & {150{done_settled}}, status_sync[5:2], done_settled,
+                       status_sync[0]};
       end
     end else if (state == SHIFT_DR) begin
       data_shift <= {tdi, data_shift[STATUS_BITS-1:1]};
@@ -147,8 +156,9 @@ module isu_tap (
     end
   end
 
-  // raise a start request, and drop it once acknowledged
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Raise the request on the falling edge in Update-DR, so that it reaches the core with tck
+  // stopped low after that edge. Drop it once acknowledged.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       request <= 1'b0;
     end else if (acknowledge_sync) begin
