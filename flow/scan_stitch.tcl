@@ -4,11 +4,14 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Follow a clock pin back through buffers, inverters and clock gates to its port
+# Returns the port and whether an odd number of inverters lies between, which makes the flop a
+# falling-edge one.
 proc clock_root {iterm} {
   set net [$iterm getNet]
+  set inverted 0
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $inverted]
     }
     set driver NULL
     foreach candidate [$net getITerms] {
@@ -17,19 +20,22 @@ proc clock_root {iterm} {
       }
     }
     if {$driver eq "NULL"} {
-      return ""
+      return [list "" 0]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
       set net [[$inst findITerm CLK] getNet]
     } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      if {[regexp {^(INV|CKINV)} $master]} {
+        set inverted [expr {!$inverted}]
+      }
       set net [[$inst findITerm A] getNet]
     } else {
-      return ""
+      return [list "" 0]
     }
   }
-  return ""
+  return [list "" 0]
 }
 
 # The net that a chain element drives on, made if the output is open
@@ -90,13 +96,13 @@ foreach inst [$block getInsts] {
   } else {
     continue
   }
-  set root [clock_root [$inst findITerm CLK]]
+  lassign [clock_root [$inst findITerm CLK]] root falling
   if {$root ni $scan_clocks} {
     error "scan: [$inst getName] is clocked from '$root', which has no chains"
   }
   lassign [$inst getLocation] x y
   set clock_net [[[$inst findITerm CLK] getNet] getName]
-  dict lappend elements $root [list $x $y [$inst getName] $input [$inst findITerm QN] $clock_net]
+  dict lappend elements $root [list $x $y [$inst getName] $input [$inst findITerm QN] $clock_net $falling]
 }
 
 # Order a stripe in windows along y, and within each window by clock net
@@ -149,7 +155,21 @@ foreach root $scan_clocks {
     if {[llength $stripe] > 1 && [string match $sync_first_stage_pattern [string map {\\ {}} [lindex $last 2]]]} {
       set stripe [linsert [lrange $stripe 0 end-1] end-1 $last]
     }
-    dict set chain_members [expr {$first + $chain}] $stripe
+
+    # Move the falling-edge flops to the end of the chain
+    # The first of them then shifts in the same cycle as the flop before it and every other one takes
+    # a cycle, so the chain shifts one cycle fewer than it holds flops however many fall. Spread
+    # among rising-edge flops, each would drop a cycle.
+    set rising {}
+    set falling {}
+    foreach element $stripe {
+      if {[lindex $element 6]} {
+        lappend falling $element
+      } else {
+        lappend rising $element
+      }
+    }
+    dict set chain_members [expr {$first + $chain}] [concat $rising $falling]
   }
 }
 

@@ -111,7 +111,8 @@ module scan_shift_tb;
 
     // Match outputs to inputs
     // Every SDFH has only QN, so a chain inverts when it holds an odd number of flops. A chain whose
-    // polarity does not follow its length holds one falling-edge flop, which adds no shift cycle.
+    // polarity does not follow its length ends in falling-edge flops, the first of which adds no
+    // shift cycle.
     failures = 0;
     total = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
@@ -124,7 +125,7 @@ module scan_shift_tb;
                  inverts[chain] ? "inverting" : "not inverting");
         total += lengths[chain];
       end else begin
-        $display("scan: chain %0d passes, %0d flops, %s, one of them on the falling edge", chain,
+        $display("scan: chain %0d passes, %0d flops, %s, ending on the falling edge", chain,
                  lengths[chain] + 1, inverts[chain] ? "inverting" : "not inverting");
         total += lengths[chain] + 1;
       end
