@@ -131,14 +131,17 @@ set_max_delay 909 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Clock domain crossings
-# Every signal between tck and clk passes a two-flop synchronizer in a level handshake, so a change
-# may take any time up to one clk period to reach the first stage, and has no hold relation.
+# tck to clk carries only the start request into its two-flop synchronizer, so a change may take any
+# time up to one clk period to reach the first stage. The request flop is clocked on the falling
+# edge of tck, and -ignore_clock_latency counts the bound from its clock pin, whichever edge launches.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-# The handshake holds each level until it is acknowledged, so tck to clk has no hold check.
+# The TAP holds the request until it is acknowledged, so tck to clk has no hold check.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-# Bound clk to tck the same way, towards the TAP's synchronizer.
+# Bound clk to tck the same way. It carries the acknowledge and the six status bits into their
+# synchronizers, and the held fail bits into the capture.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-# The acknowledge is a level too, so clk to tck has no hold check.
+# The synchronizers take any level, and the fail bits stay unchanged while the TAP's synchronized
+# done bit can let them through, so clk to tck has no hold check.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # Scan ports in func

@@ -80,14 +80,19 @@ reason = "the cluster reset is asynchronous at the pin and is synchronized by u_
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_control.u_bist_handshake.acknowledge", "u_control.u_bist_handshake.dropped", "u_control.u_bist_sequencer.done", "u_control.u_bist_sequencer.fail", "u_control.u_bist_sequencer.refused", "u_control.u_bist_sequencer.running", "u_control.u_bist_sequencer.source", "u_control.u_tap.request"]
-reason = "the BIST start request and the single-bit status levels cross between clk and tck through two-flop synchronizers, and each level is held until the other side has seen it"
+from = ["u_control.u_bist_handshake.acknowledge", "u_control.u_tap.request"]
+reason = "the BIST start request and its acknowledge cross between clk and tck through two-flop synchronizers in a four-phase handshake, and each level is held until the other side has seen it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_bist_handshake.dropped", "u_control.u_bist_sequencer.done", "u_control.u_bist_sequencer.fail", "u_control.u_bist_sequencer.refused", "u_control.u_bist_sequencer.running", "u_control.u_bist_sequencer.source"]
+reason = "each BIST status bit crosses into tck through its own two-flop synchronizer, so bits that change on one clk edge can reach the TAP a tck period apart, and the TAP reports done only while its synchronized fail bit equals the OR of the held fail bits, which keeps done and fail of one run together in every capture"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control.u_bist_sequencer.fail_result"]
 to = ["u_control.u_tap.data_shift"]
-reason = "the 150 fail bits change only when done rises, and the TAP captures them only through an AND with its synchronized copy of done"
+reason = "the 150 fail bits change only when done rises, and the TAP captures them, and compares their OR with its synchronized fail bit, only through an AND with its synchronized copy of done"
 
 [[crossing]]
 scheme = "static"
