@@ -153,10 +153,11 @@ both resets, and shifts a random pattern into every chain at the 10 ns shift
 period, with ``clk`` and ``tck`` pulsing together. The testbench
 (``tests/scan_shift_tb.sv``) records every ``scan_out`` bit and finds, for
 each chain, the length at which the output repeats the input, inverted when
-the length is odd because every SDFH flop inverts. A falling-edge flop,
-such as the TAP's ``tdo`` flop in chain 16, shifts without a cycle of its
-own, so a chain whose polarity does not follow its length is counted with one
-flop more. The check passes when
+the length is odd because every SDFH flop inverts. The stitch places a
+chain's falling-edge flops at its end, which in chain 16 are the TAP's
+instruction register, request and ``tdo`` flops. The first of them shifts
+without a cycle of its own, so a chain whose polarity does not follow its
+length is counted with one flop more. The check passes when
 every chain repeats its input with no unknown bit, and the lengths add up to
 the number of scan flops in the netlists, each partition counted once for
 every placement.

@@ -165,10 +165,14 @@ path. The bound of one ``clk`` period lets the release of ``rst_n`` reach both
 stages of its synchronizer in one cycle, and holds ``trst_n`` to the TAP
 flops near the north edge.
 
-Signals between ``tck`` and ``clk`` pass two-flop synchronizers in a level
-handshake. Each level is held until it is acknowledged, so a crossing has no
-hold relation. Both directions are bounded to one ``clk`` period (909 ps) with
-``-ignore_clock_latency``, and hold is cut with ``set_false_path -hold``. No
+From ``tck`` to ``clk`` only the start request crosses, held until it is
+acknowledged. From ``clk`` to ``tck`` cross the acknowledge and the six BIST
+status bits, each into a two-flop synchronizer, and the held fail bits, which
+do not change while the synchronized done bit lets the capture take them. No
+crossing therefore has a hold relation. Both directions are bounded to one
+``clk`` period (909 ps) with ``-ignore_clock_latency``, which counts from the
+launching flop's clock pin, so the bound also holds for the request flop on
+the falling edge of ``tck``. Hold is cut with ``set_false_path -hold``. No
 clock groups are declared, so every crossing keeps a bound.
 
 ======================= ======================= ======== =======================

@@ -176,7 +176,7 @@ done          end of the drain           accepted start               0
 fail          end of the drain, if any   accepted start               0
               fail bit is 1
 refused       refused start              accepted start               0
-dropped       see the handshake below    accepted start               see below
+dropped       see the handshake below    accepted start               0
 source        accepted start from the    accepted start from the      0
               TAP                        register
 ============  =========================  ===========================  =========
@@ -187,8 +187,9 @@ Test access port
 The TAP follows the IEEE 1149.1 state diagram with 16 states. The state
 register, the instruction register, the request flop and the ``tdo`` flop
 have an asynchronous reset on ``trst_n``. The shift registers and the
-synchronizers have none. In Test-Logic-Reset the instruction register is loaded
-with IDCODE on every ``tck`` edge.
+synchronizers have none. The instruction register is loaded on the falling
+edge of ``tck``, with the shift register in Update-IR and with IDCODE in
+Test-Logic-Reset.
 
 One 156-bit shift register serves every data register. ``tdi`` enters at bit
 155 for BIST_STATUS, at bit 31 for IDCODE and at bit 0 for the one-bit
@@ -199,8 +200,8 @@ Instruction   Length  Capture-DR value
 ============  ======  ==================================================
 IDCODE        32      0x1A150001
 BIST_START    1       0
-BIST_STATUS   156     ``{fail[149:0] & done, status[5:0]}``, with both
-                      taken from the synchronized status bits
+BIST_STATUS   156     ``{fail[149:0] & done, status[5:0]}``, with done
+                      as described under "Crossings"
 BYPASS        1       0
 ============  ======  ==================================================
 
@@ -218,36 +219,40 @@ The TAP passes a start to the core with a four-phase level handshake.
 =====  ====================================================================
 Step   Action
 =====  ====================================================================
-1      Update-DR of BIST_START sets the request flop (``tck``)
+1      Update-DR of BIST_START sets the request flop on the falling edge
+       of ``tck`` in Update-DR
 2      the core sees the synchronized request with its acknowledge low,
        accepts or refuses the start and sets the acknowledge (``clk``)
 3      the TAP sees the synchronized acknowledge and clears the request
 4      the core sees the request low and clears the acknowledge
 =====  ====================================================================
 
-The request synchronizer in the core is never reset. During a core reset the
-acknowledge follows the synchronized request, so a start that stands at a
-reset completes its handshake without running and cannot start BIST once the
-reset ends.
+The request synchronizer in the core is never reset. The core raises no
+acknowledge during its reset, so the TAP keeps a request that stands at a
+reset until the reset ends. In the first cycle after the reset the core
+acknowledges a synchronized request that is still high without a start and
+sets the dropped bit. An acknowledge that was already high when the reset came
+stays high until the request falls, so a start taken before the reset
+completes its handshake and is not reported as dropped.
 
-The dropped bit is cleared in the first two cycles of a core reset and set by
-any later reset cycle in which the synchronized request is high. It keeps its
-value when the reset ends, until an accepted start clears it. The first two
-cycles are skipped because the synchronizer holds arbitrary values for two
-cycles after power-up. A standing request stays high for at least two
-``tck`` periods after the acknowledge rises, far longer than two ``clk``
-cycles, so it is never missed.
+The reset clears the dropped bit, and an accepted start clears it later. The
+record of a standing start is the TAP's request flop alone, because the
+core's synchronizer, acknowledge and reset pipeline have no reset of their own
+and can start in any state after power-up, while ``trst_n`` gives the request
+flop a known value. A flop in the core cannot tell the first ``clk`` edge after
+power-up from a later cycle of a long reset.
 
 ``trst_n`` clears the request flop but not the synchronizer of the
-acknowledge. If the core has already seen the request, its acknowledge stays
-high until the core sees the request low, the start runs or is refused once,
-and the TAP can raise a new request only after the acknowledge has fallen. If
-the core has not yet seen it, the start is lost and no status bit changes.
+acknowledge. If the core has already acknowledged the request, its
+acknowledge stays high until the core sees the request low, the start runs or
+is refused once, and the TAP can raise a new request only after the
+acknowledge has fallen. If the core has not yet acknowledged it, which
+includes a request standing during a core reset, the start is lost and no
+status bit changes.
 
 After power-up, give ``trst_n`` a falling edge before or together with
-``rst_n``. The TAP flops are reset by that edge or by a ``tck`` edge while
-``trst_n`` is low, and until then a request flop that powered up at 1 is
-reported as dropped by the power-up reset.
+``rst_n``. The request flop is then low when the first reset ends, so the
+dropped bit reads 0 after it from every power-up state.
 
 Crossings
 ---------
@@ -260,17 +265,22 @@ Signal            From        To          Crossing
 ================  ==========  ==========  =========================================
 request           tck flop    clk         ``isu_sync2`` in the core, never reset
 acknowledge       clk flop    tck         ``isu_sync2`` in the TAP
-status[5:0]       clk flops   tck         one ``isu_sync2`` a bit
+status[5:0]       clk flops   tck         one ``isu_sync2`` a bit, done
+                                          qualified as below
 fail[149:0]       clk flops   tck         no synchronizer, qualified by the
                                           synchronized done bit
 ================  ==========  ==========  =========================================
 
 The fail bits change only on the edge at which done rises, and a new start
 clears done without touching them. The synchronized done bit is therefore 1
-only while the fail bits are stable, and the capture ANDs each fail bit with
-it. A captured fail bit is valid when the captured done bit is 1. The six
-status bits are synchronized one by one, so a capture taken while they change
-can show a mix of old and new values for one ``tck`` period.
+only while the fail bits are stable. The six status bits are synchronized one
+by one, so bits that change on one ``clk`` edge can be seen a ``tck`` edge
+apart. To keep done and fail of one run together, the TAP takes done as 1
+only while the synchronized done bit is 1 and the synchronized fail bit equals
+the OR of the fail bits, and it ANDs each captured fail bit with that done.
+A capture with done set therefore carries the fail bit and the fail bits of
+the run that set it. The other bits can still show a mix of old and new
+values for one ``tck`` period.
 
 Paths between ``clk`` and ``clk_axi`` need no synchronizer: the start toggle,
 the PARK bits used in the idle test, and every status read.
@@ -290,20 +300,19 @@ start toggle            clk_axi   1      0
 start copy              clk       1      0
 ISSUED counters         clk       192    0
 idle window             clk       5      0
-status bits             clk       5      0, dropped as described above
+status bits             clk       6      0
 March position          clk       10     none, loaded by an accepted start
 command                 clk       2      BIST_IDLE
 address and data        clk       7      none, qualified by the command
 fail bits               clk       150    none, read only while done is 1
 request synchronizer    clk       2      none
-acknowledge             clk       1      follows the synchronized request
-reset history           clk       2      none, follows ``rst``
-dropped                 clk       1      see the handshake
+acknowledge             clk       1      none, falls in reset with the request
+reset history           clk       1      none, follows ``rst``
 TAP state               tck       4      Test-Logic-Reset on ``trst_n``
-instruction             tck       4      IDCODE on ``trst_n``
+instruction             tck fall  4      IDCODE on ``trst_n``
 instruction shift       tck       4      none
 data shift              tck       156    none
-request                 tck       1      0 on ``trst_n``
+request                 tck fall  1      0 on ``trst_n``
 ``tdo``                 tck fall  1      0 on ``trst_n``
 synchronizers           tck       14     none
 ======================  ========  =====  ======================================

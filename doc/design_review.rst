@@ -82,8 +82,9 @@ First review
        traffic.
      - high
      - A four-phase level handshake whose core-side synchronizer is not
-       reset. The acknowledge follows the request during reset, and the
-       status reports the dropped start.
+       reset. The core raises no acknowledge during reset and acknowledges
+       a request still standing at its end without a start, and the status
+       reports the dropped start.
      - ``tap_reset``: ``rst_n`` in each cycle of the handshake, ``trst_n``
        alone
    * - R9

@@ -384,9 +384,15 @@ Data shifts in at ``tdi`` and out of ``tdo`` least significant bit first. The
 TAP passes a start to the core by a four-phase handshake: it raises a
 request, the core answers with an acknowledge once it has accepted or refused
 the start, the TAP drops the request and the core drops the acknowledge. An
-Update-DR of BIST_START while a handshake is under way is ignored. The status
-bits cross into ``tck`` through synchronizers, and the fail bits are valid in
-a capture whose done bit is 1.
+Update-DR of BIST_START while a handshake is under way is ignored.
+
+The status bits cross into ``tck`` through synchronizers. A capture whose done
+bit is 1 carries the fail bit and the fail bits of the run that set it. Bits
+that change together in BIST_STAT can reach the TAP one ``tck`` period apart,
+so a capture taken while a start is taken can show running and done both set,
+with the previous run's fail bits, or both clear, and refused, dropped and
+source can still show their old values. Running and done can likewise both
+read 1 or both read 0 in a capture taken as a run ends.
 
 Resets
 ------
@@ -414,18 +420,19 @@ and accepted normally.
 After ``rst_n`` every warp is parked and of the compute kind, every buffer
 and token queue is empty, no write is pending, the spine hands out the token
 credits again, ISSUED counts from 0 and BIST is idle with its status bits
-clear. BIST_STAT.dropped is the exception: it is 1 after a reset during which
-a TAP start was standing, because the core acknowledges such a request
-without running it so that it cannot start BIST under live traffic once the
-reset ends. A BIST that was running is abandoned. SRAM contents are not
-cleared.
+clear. BIST_STAT.dropped is the exception. It is 1 after a reset during which
+a TAP start was standing, which the core acknowledges when the reset ends
+without running it, so that it cannot start BIST under live traffic. A start
+that the core took before the reset does not count. A BIST that was running
+is abandoned. SRAM contents are not cleared.
 
 ``trst_n`` resets the TAP alone. It must be held low for at least one
 ``tck`` period (20 ns), and it must be asserted once after power-up, before
 or together with the first ``rst_n``, because the TAP's flops start
 undefined. Release it with ``tms`` high, so that the TAP stays in
-Test-Logic-Reset whichever ``tck`` edge first sees the release. It withdraws a start that the core has not yet seen,
-which is then lost without trace. A start that the core has already seen
-runs, or is refused, exactly once, and its handshake completes after
-``trst_n`` is released. ``trst_n`` never stops a running BIST and never
+Test-Logic-Reset whichever ``tck`` edge first sees the release. It withdraws
+a start that the core has not yet acknowledged, which is then lost without
+trace, and a start standing during a core reset is one of these. A start that
+the core has already acknowledged runs, or is refused, exactly once, and its
+handshake completes after ``trst_n`` is released. ``trst_n`` never stops a running BIST and never
 touches the core's state.

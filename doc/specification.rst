@@ -77,8 +77,8 @@ the gate latch and a ``clk_axi`` period with margin.
 
 The TAP resets on ``trst_n``, asynchronously, with flip-flops that have an
 asynchronous reset. The core's request synchronizer is not reset by ``rst_n``,
-and during the reset the core's acknowledge follows the synchronized request,
-so a start that stands at a core reset is acknowledged without running.
+and the core raises no acknowledge during the reset, so a start that stands
+at a core reset is acknowledged without running when the reset ends.
 
 Partition
 ---------
