@@ -2566,8 +2566,8 @@ module angolar_isu_tb;
       fork
         tap.dr_scan(1, 256'd1, out);
         begin
-          while (!tap.update_coming) @(posedge clk);
-          @(negedge tck);
+          wait (tap.update_coming);
+          wait (!tap.update_coming);
           #5.0;
           tap.hold_trst(25.0);
         end
