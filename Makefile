@@ -57,6 +57,6 @@ routed-all: issue_partition-route angolar_isu-route
 # CI bounds each detailed route to 15 minutes, so that every stage runs in its time. Markers that the
 # bounded route leaves fail the routed gate like negative slack, unless signoff/pending lists them.
 ci: export ROUTE_TIME_LIMIT = 900
-ci: lock check-lanes check-routed-bad-input function-issue_partition function-angolar_isu placed-all \
-  early-issue_partition early-angolar_isu routed-all check-routed
+ci: lock check-lanes bench bench-powerup check-routed-bad-input function-issue_partition function-angolar_isu \
+  placed-all early-issue_partition early-angolar_isu routed-all check-routed
 	@echo "ci: every check passed"

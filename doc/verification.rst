@@ -195,8 +195,8 @@ prints one line for each run and a final count. You can run one case by hand:
    make -f tb/bench.mk build/bench/angolar_isu_tb
    build/bench/angolar_isu_tb +test=hazards +period_ns=0.909
 
-The build takes about 80 seconds on three threads and all thirteen runs
-about 26 seconds on RTL.
+The build takes about 80 seconds on three threads and all 20 runs
+about 40 seconds on RTL.
 ``+step=N`` thins the reset sweep of ``tap_reset``, and
 ``+verilator+seed+N`` changes the random programs and ready patterns.
 
@@ -330,9 +330,52 @@ Runs
        0 while each run is under way. BIST_STATUS through the TAP after the
        second and third runs.
      - Memory BIST failures
+   * - ``tap_update_edge``
+     - A BIST_START scan after which tck stops low right after its falling
+       edge in Update-DR while clk runs 1,500 cycles. The same scan with
+       that edge 1 to 9, 12 and 20 cycles before ``rst_n`` rises from a
+       reset of ``rst_n`` alone. The same scan with ``trst_n`` 5 ns after
+       that edge. Then IR updates of BYPASS and IDCODE.
+     - BIST starts within 12 cycles of the falling edge with tck stopped.
+       A start standing at the release runs no BIST and leaves BIST_STAT
+       0x10. The start cut by ``trst_n`` runs once and leaves 0x22. With
+       the probes, the instruction register changes on no rising tck edge
+       outside Test-Logic-Reset.
+     - Test access port, Resets
+   * - ``powerup``
+     - Every flop from a random value (``+verilator+rand+reset+2``, one
+       seed), ``rst_n`` and ``trst_n`` falling together before the first
+       clk edge, ``rst_n`` low 16 cycles, ``trst_n`` 24, no TAP scan.
+       ``make bench-powerup`` runs seeds 1 to 1,500 with resets of 16, 24
+       and 32 cycles and tck running or stopped.
+     - BIST_STAT reads 0x00 once ``op_ready`` is high.
+     - Resets
+   * - ``workload_pop_rows``
+     - The sustained mix with KIND 0x0f. In each period k of 12 rows, a
+       load of queue k mod 4 from access warp k mod 4, four periods ahead
+       of its pop, a pop of that queue from compute warp 4 + (k mod 4) that
+       reads two registers in different banks among 0 to 15 and writes one
+       among 16 to 31, and four compute ops in warps 4 to 7 with two sources
+       in different banks among 0 to 15 and destinations that rotate over
+       16 to 31. Lanes return each row 30 cycles after its operand row
+       (``+lanes=random``: 1 to 64 cycles), the L1 answers in 6 to 12.
+       ``+pop_sources=1`` and ``+pop_writes=0`` change the pop rows.
+     - Rows per cycle of each partition over 6,000 cycles after a
+       3,000-cycle warm-up, at least 0.99.
+     - Sustained workload
+   * - ``bist_status_coherent``
+     - A BIST run that fails on SRAM 0, with the fail bit's status
+       synchronizer held one tck edge behind done's at the end of the run,
+       and done's behind running's at a new start. The start is swept over
+       14 offsets against back-to-back BIST_STATUS captures. Needs the
+       probes.
+     - Every capture with done set shows fail and SRAM 0's fail bit.
+     - Test access port
 
-``make bench`` runs all thirteen runs with the probes. The bench of
-``design.json`` holds the first twelve, which is sign-off's limit, and runs
+``make bench`` runs all these runs with the probes, 20 with the variants of
+``workload_pop_rows``, and ``make ci`` runs ``make bench`` and
+``make bench-powerup``. The bench of ``design.json`` holds the first twelve,
+which is sign-off's limit, and runs
 them on the RTL and on both netlists without the probes. The sign-off
 configurations of both levels add ``idle``, ``hazards`` and ``bist_upset``
 with the probes as an extra bench. It counts for coverage and mutants, but
@@ -398,9 +441,9 @@ Results
 -------
 
 The run results below come from ``make -f tb/bench.mk bench`` on the RTL in
-the tree, with ``+period_ns=0.909`` and the probes built in. All thirteen
-runs pass, in about 26 seconds together in Verilator after a build of about
-80 seconds on three threads.
+the tree, with ``+period_ns=0.909`` and the probes built in. All 20 runs
+pass, in about 40 seconds together in Verilator after a build of about
+80 seconds on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +499,24 @@ runs pass, in about 26 seconds together in Verilator after a build of about
      - pass
      - BIST_FAIL held exactly the 75 upset SRAMs after each upset run, and
        every bit cleared with the next start
+   * - ``tap_update_edge``
+     - pass
+     - BIST started 3.3 cycles after the falling edge with tck stopped,
+       BIST_STAT 0x10 and no BIST for every lead, one run and 0x22 with
+       ``trst_n``
+   * - ``powerup``
+     - pass
+     - BIST_STAT 0x00; ``make bench-powerup``: 0 of 1,500 power-up states
+       fail
+   * - ``workload_pop_rows``
+     - pass
+     - lowest partition 0.9995 with 30-cycle lanes, 0.9973 with random
+       lanes, 0.9977 with one-source pops, 0.9978 with pops that write no
+       register
+   * - ``bist_status_coherent``
+     - pass
+     - no capture with done set lacked the fail bit, at the end of the run
+       or at a new start
 
 ``park`` used to fail with ``op_ready fell for a source that follows the
 op_space rule``. Its compliant source sent the ops for warp 3 of partition 1
