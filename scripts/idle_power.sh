@@ -22,7 +22,8 @@ echo "power: top from $top_database, partition from $partition_database"
 
 # Dump the activity of both runs
 bash scripts/cell_models.sh "$out_dir/cells.v"
-bench=(tb/isu_model.sv $(ls tb/*.sv | grep -v isu_model.sv))
+# The probes reach into the RTL's hierarchy, which the netlists do not keep
+bench=(tb/isu_model.sv $(ls tb/*.sv | grep -v -e isu_model.sv -e isu_probes.sv))
 for run in workload idle; do
   tools/simulate.sh angolar_isu_tb,power_dump "$out_dir/$run.log" tests/power_dump.sv "${bench[@]}" \
     "$top_netlist" "$partition_netlist" "$out_dir/cells.v" models/fakeram7_64x256.sv models/fakeregfile_64x64.sv \
