@@ -230,8 +230,11 @@ Step   Action
 =====  ====================================================================
 
 The request synchronizer in the core is never reset. The core raises no
-acknowledge during its reset, so the TAP keeps a request that stands at a
-reset until the reset ends. In the first cycle after the reset the core
+acknowledge from the cycle in which its synchronized ``rst_n`` falls, three
+cycles before its reset, until the reset ends, so the TAP keeps a request that
+stands at a reset until the reset ends. A request raised after ``rst_n`` falls
+crosses a synchronizer as long as the one of ``rst_n``, so the core never
+takes it before that cycle. In the first cycle after the reset the core
 acknowledges a synchronized request that is still high without a start and
 sets the dropped bit. An acknowledge that was already high when the reset came
 stays high until the request falls, so a start taken before the reset

@@ -431,8 +431,10 @@ and token queue is empty, no write is pending, the spine hands out the token
 credits again, ISSUED counts from 0 and BIST is idle with its status bits
 clear. BIST_STAT.dropped is the exception. It is 1 after a reset during which
 a TAP start was standing, which the core acknowledges when the reset ends
-without running it, so that it cannot start BIST under live traffic. A start
-that the core took before the reset does not count. A BIST that was running
+without running it, so that it cannot start BIST under live traffic. Every
+start whose Update-DR falling edge comes after ``rst_n`` falls is one of these.
+A start that the core took before it saw ``rst_n`` low, which a start raised
+up to about two cycles before ``rst_n`` falls may be, does not count. A BIST that was running
 is abandoned. SRAM contents are not cleared.
 
 ``trst_n`` resets the TAP alone. It must be held low for at least one

@@ -242,10 +242,12 @@ Runs
        correct, the reset state of every register, traffic after reset.
      - Resets, R5
    * - ``tap_reset``
-     - ``rst_n`` in each cycle of a BIST_START handshake and before and
-       after it, ``trst_n`` alone at 8 points, both resets at 3 points.
-     - No BIST starts after a core reset, ``dropped`` set when a start
-       stood through the reset, a start cut by ``trst_n`` runs at most once
+     - ``rst_n`` in each cycle of a BIST_START handshake, from 8 cycles
+       before its Update-DR falling edge (48-cycle resets) to after it,
+       ``trst_n`` alone at 8 points, both resets at 3 points. Run also with
+       every flop from a random value (``+verilator+rand+reset+2``, seed 1).
+     - No BIST starts after a core reset, ``dropped`` set when ``rst_n``
+       fell a cycle or more before the falling edge, a start cut by ``trst_n`` runs at most once
        (exactly once when cut 20 or more cycles after Update-DR), and a later
        start works.
      - R8
@@ -372,8 +374,8 @@ Runs
      - Every capture with done set shows fail and SRAM 0's fail bit.
      - Test access port
 
-``make bench`` runs all these runs with the probes, 20 with the variants of
-``workload_pop_rows``, and ``make ci`` runs ``make bench`` and
+``make bench`` runs all these runs with the probes, 21 with the variants of
+``workload_pop_rows`` and the random-state ``tap_reset``, and ``make ci`` runs ``make bench`` and
 ``make bench-powerup``. The bench of ``design.json`` holds the first twelve,
 which is sign-off's limit, and runs
 them on the RTL and on both netlists without the probes. The sign-off
@@ -468,7 +470,8 @@ pass, in about 40 seconds together in Verilator after a build of about
      -
    * - ``tap_reset``
      - pass
-     -
+     - ``dropped`` set for ``rst_n`` falling 0.4 to 6.9 cycles before the
+       falling edge, from zero and from random flop values
    * - ``axi``
      - pass
      -

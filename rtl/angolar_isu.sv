@@ -325,6 +325,7 @@ module angolar_isu #(
     .clk(clk),
     .clk_axi(clk_axi),
     .rst(north_rst),
+    .ports_enable(ports_enable),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(control_awready),
     .s_axi_awaddr(s_axi_awaddr),

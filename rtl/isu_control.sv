@@ -4,6 +4,7 @@ module isu_control (
   input logic clk,
   input logic clk_axi,
   input logic rst,
+  input logic ports_enable,
 
   // AXI4-Lite slave on clk_axi
   input logic s_axi_awvalid,
@@ -142,6 +143,7 @@ module isu_control (
   isu_bist_handshake u_bist_handshake (
     .clk(clk),
     .rst(rst),
+    .reset_pending(!ports_enable),
     .request(tap_request),
     .acknowledge(tap_acknowledge),
     .hold(register_start),

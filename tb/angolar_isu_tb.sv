@@ -812,6 +812,7 @@ module angolar_isu_tb;
     endtask
 
     // rst_n low for exactly length rising edges, released with axi_phase at release_phase
+    realtime rst_n_fall_time;
     task apply_reset(int length, logic release_phase, bit with_trst);
       @(posedge clk);
       while (((~axi_phase) ^ 1'(length % 2)) != release_phase) @(posedge clk);
@@ -825,6 +826,7 @@ module angolar_isu_tb;
         join_none
       end
       @(negedge clk);
+      rst_n_fall_time = $realtime;
       repeat (length) @(posedge clk);
       rst_n_next = 1'b1;
       @(negedge clk);
@@ -1371,6 +1373,7 @@ module angolar_isu_tb;
           reset_assert_time = $realtime;
           if (core_reset) begin
             apply_reset(length, 1'(offset % 2), tap_reset);
+            reset_assert_time = rst_n_fall_time;
           end else begin
             tap.hold_trst(25.0);
           end
@@ -1399,7 +1402,7 @@ module angolar_isu_tb;
       load_instruction(IR_BIST_START);
 
       // rst_n in every cycle of the handshake, and before and after it
-      offsets.push_back(-4);
+      for (int offset = -8; offset < 0; offset++) offsets.push_back(offset);
       for (int offset = 0; offset < 72; offset += step) offsets.push_back(offset);
       offsets.push_back(110);
       foreach (offsets[i]) begin
@@ -1413,8 +1416,10 @@ module angolar_isu_tb;
                  (reset_assert_time - tap.update_time) / period_ns, status);
         if (status[31:5] != 0 || status[3:0] != 0)
           fail($sformatf("BIST_STAT %08h after a reset, expected every bit clear but dropped", status));
-        if (offset < 0 && !status[STAT_DROPPED])
-          fail("BIST_STAT.dropped clear after a 48-cycle reset that a TAP start stood through");
+        // rst_n falling a cycle or more ahead of the Update-DR falling edge leaves the start standing
+        if (offset < 0 && reset_assert_time <= tap.update_time - period_ns && !status[STAT_DROPPED])
+          fail($sformatf("BIST_STAT.dropped clear after a 48-cycle reset that a TAP start stood through (rst_n %0.1f cycles before Update-DR)",
+                         (tap.update_time - reset_assert_time) / period_ns));
         if (offset > 100 && status[STAT_DROPPED])
           fail("BIST_STAT.dropped set after a reset that came when the handshake had ended");
       end
