@@ -1,7 +1,8 @@
 # Angolar-ISU cluster timing ECO settings
 
-# One round while the route still has violations, since each round routes the whole block again
-set eco_rounds 1
+# Up to three repair rounds: the route leaves no violation and takes under a minute (run 018t:
+# one round took setup from -49.6 to -48.8 ps)
+set eco_rounds 3
 
 # Slew to repair to, in ps, 20 ps inside sign-off's limit: sign-off read 40 pins just over it at SS
 # where this stage read none (run 017pt: worst 0.332 ns)

@@ -1,8 +1,9 @@
 # Issue partition timing ECO settings
 
-# One repair round on the extracted wires, now that the route ends with hundreds of violations
-# rather than thousands (run 016: 844, setup -15.4 ps at the slow corner before any repair)
-set eco_rounds 1
+# Up to three repair rounds on the extracted wires; a round that brings router violations or loses
+# a met check is taken back (run 018: the second round took setup from -20.2 to -15.1 ps at the
+# repair's own extraction, the third was taken back)
+set eco_rounds 3
 
 # Slew to repair to, in ps, 20 ps inside sign-off's limit: sign-off read 9 pins over it at SS where
 # this stage read none (run 016q: 0.399 ns at a logic cell, 0.389 ns at a token queue register's SI)
