@@ -362,8 +362,8 @@ BIST_FAIL reads 0 while done is 0, and holds the last run's result while
 done is 1. A
 refused start sets refused and changes nothing else. The run takes at most
 800 ``clk`` cycles, after which running clears, done sets, and fail is the OR
-of the 150 fail bits. While BIST runs, ``op_ready`` is low and no warp
-issues. BIST overwrites every SRAM, so after it the register and token
+of the 150 fail bits. While BIST runs, ``op_ready`` is low from the run's
+second cycle on, and no warp issues. BIST overwrites every SRAM, so after it the register and token
 contents are undefined, and the partitions are idle as before.
 
 Test access port

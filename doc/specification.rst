@@ -258,9 +258,13 @@ idle. SRAM enables are low when idle.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``0fb0d99``, the last commit that
-changed ``rtl/``. From then on an RTL change must name its reason in the
-commit message: a sign-off report line, a review finding or a failing test.
+The RTL of both levels was frozen at commit ``0fb0d99``. From then on an RTL
+change must name its reason in the commit message: a sign-off report line, a
+review finding or a failing test. The changes since, each for a failing test,
+are commits ``f602201`` (the macro pair of a bank row), ``6408974`` (the TAP's
+update edge, dropped after power-up, the BIST_STATUS capture) and
+``1baaf3d`` (the TAP handshake at the start of a reset), the last commit that
+changed ``rtl/``.
 The freeze also fixes the partition's outline at 205.632 x 285.120 um
 (58,630 um2), which the floorplan sizes from the synthesized cells and macros
 at a starting utilization of 62%, on the 1.728 um and 8.64 um grid.

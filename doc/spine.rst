@@ -325,6 +325,7 @@ Flops
 Unit                               Flops
 =================================  ========
 reset pipeline                     9
+reset mask copies                  2
 op distributor                     663
 row slices, op stages              276
 row slices, request merges         6,297
@@ -334,7 +335,7 @@ relay stations                     4,210
 south arbiter                      2,104
 return capture                     526
 return stages                      1,042
-total                              15,583
+total                              15,585
 =================================  ========
 
 A synthesis of the top with the partitions and ``u_control`` as black boxes
