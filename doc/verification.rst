@@ -721,6 +721,36 @@ the tree, where every run still passed.
        L1 when ``rst_n`` fell. Only a reset shorter than the interface
        document allows could show it.
 
+The partition's mutants check of run 018p drew a new set on the RTL with
+the bank pair mapping: with the extra bench it caught 28 of 30 (93.3%) and
+19 of 20 in control, and the bench of ``design.json`` alone 25 of 30 and 16
+of 20, which meet sign-off's bars. Two survivors of that draw are new and
+have no better test yet; the reasons below are reasoned from the RTL, not
+tried by hand:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 50
+
+   * - Level
+     - Mutant
+     - Why no run catches it
+   * - partition
+     - ``isu_pkg``: ``^warp`` stuck at 1 in the bank row of operand 1 in
+       ``u_operand`` (survivor 12)
+     - That copy of the bank row only decides whether operand 1 is blocked
+       by an urgent queued write to its macro pair. A wrong pair matters
+       only in a cycle with an urgent write in that bank, which the pair
+       mapping has made rare, and then changes when the read is granted,
+       not the data.
+   * - partition
+     - ``isu_bank``: ``waited != AGE_LIMIT`` inverted for entry 1 of bank 0
+       (survivor 108, control)
+     - Entry 1 of a write queue reaches the age limit only when a write
+       waits eight cycles behind reads of its pair, which the pair mapping
+       has made rare in the bench's traffic. The queue age probe catches the
+       same mutant in other banks (see above).
+
 Each of these checks was seen to fail once on a design or bench changed
 outside the tree:
 
