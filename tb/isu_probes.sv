@@ -434,7 +434,11 @@ bind fakeregfile_64x64 isu_regfile_probe u_probe (
 bind angolar_isu_tb isu_probe_checks u_probe_checks ();
 
 // TAP status synchronizers and instruction register
-module isu_tap_probe;
+// Bound into the TAP module and named through it, so that a bench of a netlist
+// in which the TAP is flattened builds, with this probe left out.
+module isu_tap_probe (
+  input logic tck
+);
 
   import isu_probe_pkg::*;
 
@@ -450,48 +454,48 @@ module isu_tap_probe;
   // done rises, and the done bit's behind the running bit's at a new start.
   // The second force takes the new value, so that the release leaves it
   // whichever way a simulator treats a released variable.
-  always @(posedge angolar_isu_tb.tck) begin
-    running_before = angolar_isu_tb.dut.u_control.u_tap.g_status_sync[0].u_sync.q;
-    done_before = angolar_isu_tb.dut.u_control.u_tap.g_status_sync[1].u_sync.q;
-    fail_before = angolar_isu_tb.dut.u_control.u_tap.g_status_sync[2].u_sync.q;
+  always @(posedge tck) begin
+    running_before = isu_tap.g_status_sync[0].u_sync.q;
+    done_before = isu_tap.g_status_sync[1].u_sync.q;
+    fail_before = isu_tap.g_status_sync[2].u_sync.q;
     #0.1;
     if (angolar_isu_tb.status_lag && !done_before
-        && angolar_isu_tb.dut.u_control.u_tap.g_status_sync[1].u_sync.q
-        && angolar_isu_tb.dut.u_control.u_tap.g_status_sync[2].u_sync.q !== fail_before) begin
-      force angolar_isu_tb.dut.u_control.u_tap.g_status_sync[2].u_sync.q = fail_before;
+        && isu_tap.g_status_sync[1].u_sync.q
+        && isu_tap.g_status_sync[2].u_sync.q !== fail_before) begin
+      force isu_tap.g_status_sync[2].u_sync.q = fail_before;
       angolar_isu_tb.status_lag_end_edge = $realtime - 0.1 + 20.0;
-      @(posedge angolar_isu_tb.tck);
+      @(posedge tck);
       #0.1;
-      force angolar_isu_tb.dut.u_control.u_tap.g_status_sync[2].u_sync.q = !fail_before;
-      @(posedge angolar_isu_tb.tck);
+      force isu_tap.g_status_sync[2].u_sync.q = !fail_before;
+      @(posedge tck);
       #0.1;
-      release angolar_isu_tb.dut.u_control.u_tap.g_status_sync[2].u_sync.q;
+      release isu_tap.g_status_sync[2].u_sync.q;
     end else if (angolar_isu_tb.status_lag && !running_before && done_before
-                 && angolar_isu_tb.dut.u_control.u_tap.g_status_sync[0].u_sync.q
-                 && !angolar_isu_tb.dut.u_control.u_tap.g_status_sync[1].u_sync.q) begin
-      force angolar_isu_tb.dut.u_control.u_tap.g_status_sync[1].u_sync.q = 1'b1;
+                 && isu_tap.g_status_sync[0].u_sync.q
+                 && !isu_tap.g_status_sync[1].u_sync.q) begin
+      force isu_tap.g_status_sync[1].u_sync.q = 1'b1;
       angolar_isu_tb.status_lag_start_edge = $realtime - 0.1 + 20.0;
-      @(posedge angolar_isu_tb.tck);
+      @(posedge tck);
       #0.1;
-      force angolar_isu_tb.dut.u_control.u_tap.g_status_sync[1].u_sync.q = 1'b0;
-      @(posedge angolar_isu_tb.tck);
+      force isu_tap.g_status_sync[1].u_sync.q = 1'b0;
+      @(posedge tck);
       #0.1;
-      release angolar_isu_tb.dut.u_control.u_tap.g_status_sync[1].u_sync.q;
+      release isu_tap.g_status_sync[1].u_sync.q;
     end
   end
 
   // IEEE 1149.1 loads the instruction in Update-IR on the falling edge of tck
-  always @(posedge angolar_isu_tb.tck) begin
-    instruction_before = angolar_isu_tb.dut.u_control.u_tap.instruction;
-    state_before = angolar_isu_tb.dut.u_control.u_tap.state;
+  always @(posedge tck) begin
+    instruction_before = isu_tap.instruction;
+    state_before = isu_tap.state;
     #0.1;
     if (angolar_isu_tb.watch_instruction_edge && angolar_isu_tb.trst_n && state_before != 4'd0
-        && angolar_isu_tb.dut.u_control.u_tap.instruction !== instruction_before)
+        && isu_tap.instruction !== instruction_before)
       failures.push_back($sformatf("instruction register changed from %b to %b on a rising tck edge, leaving TAP state %0d",
-                                   instruction_before, angolar_isu_tb.dut.u_control.u_tap.instruction,
+                                   instruction_before, isu_tap.instruction,
                                    state_before));
   end
 
 endmodule
 
-bind angolar_isu_tb isu_tap_probe u_tap_probe ();
+bind isu_tap isu_tap_probe u_tap_probe (.tck(tck));
