@@ -247,7 +247,8 @@ Runs
        ``trst_n`` alone at 8 points, both resets at 3 points. Run also with
        every flop from a random value (``+verilator+rand+reset+2``, seed 1).
      - No BIST starts after a core reset, ``dropped`` set when ``rst_n``
-       fell a cycle or more before the falling edge, a start cut by ``trst_n`` runs at most once
+       fell a cycle or more before the falling edge and clear when it fell
+       6 cycles or more after it, once the core had taken the start, a start cut by ``trst_n`` runs at most once
        (exactly once when cut 20 or more cycles after Update-DR), and a later
        start works.
      - R8
@@ -723,8 +724,9 @@ the tree, where every run still passed.
 
 The partition's mutants check of run 018p drew a new set on the RTL with
 the bank pair mapping: with the extra bench it caught 28 of 30 (93.3%) and
-19 of 20 in control, and the bench of ``design.json`` alone 25 of 30 and 16
-of 20, which meet sign-off's bars. Two survivors of that draw are new and
+19 of 20 in control, which meet sign-off's bars, and the bench of
+``design.json`` alone 25 of 30 and 16 of 20: one short of the bar over all
+modules, which binds at a release. Two survivors of that draw are new and
 have no better test yet; the reasons below are reasoned from the RTL, not
 tried by hand:
 

@@ -1420,6 +1420,10 @@ module angolar_isu_tb;
         if (offset < 0 && reset_assert_time <= tap.update_time - period_ns && !status[STAT_DROPPED])
           fail($sformatf("BIST_STAT.dropped clear after a 48-cycle reset that a TAP start stood through (rst_n %0.1f cycles before Update-DR)",
                          (tap.update_time - reset_assert_time) / period_ns));
+        // a start that the core took before it saw rst_n low does not count
+        if (offset >= 0 && reset_assert_time >= tap.update_time + 6.0 * period_ns && status[STAT_DROPPED])
+          fail($sformatf("BIST_STAT.dropped set after a reset that came %0.1f cycles after Update-DR, once the core had taken the start",
+                         (reset_assert_time - tap.update_time) / period_ns));
         if (offset > 100 && status[STAT_DROPPED])
           fail("BIST_STAT.dropped set after a reset that came when the handshake had ended");
       end
