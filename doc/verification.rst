@@ -753,6 +753,20 @@ tried by hand:
        has made rare in the bench's traffic. The queue age probe catches the
        same mutant in other banks (see above).
 
+The top's mutants check of run 018t ended in an error, since the probe of
+the TAP's synchronizers named them from the bench and the mutated top is
+flattened; the probe is now bound into the TAP module. Run again alone
+(``signoff run signoff/angolar_isu.toml --only mutants``, not a recorded
+run), it passed: 27 of 30 (90%, one proved equivalent and one set aside) and
+18 of 20 in control with the extra bench, 83.3% and 90.0% by the bench of
+``design.json`` alone, one short of the bar over all modules. Its control
+survivor ``'!acknowledge' stuck at 1`` in the handshake's drop is now caught
+by ``tap_reset`` (checked with the mutant put into a copy of the RTL by
+hand); its other new survivors, the age limit of a write queue entry in
+partition 1 and ``wb_bank == b[1:0]`` inverted in a bank's waiting flag of
+partition 1 (caught by the extra bench, not by ``design.json`` alone), have
+no better test yet.
+
 Each of these checks was seen to fail once on a design or bench changed
 outside the tree:
 
