@@ -74,6 +74,11 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 017pt b10ccbe       ECO             -103.8 ps  -1750 ps   -2.2 ps   2          0      not kept    79,749
 017r  dd9e11c       sign-off        -20.4 ps   -5003 ps   -12.8 ps  7,579      0      not kept    102,145
 017s  9bae7b8       sign-off        -20.6 ps   -4993 ps   -1.3 ps   7,579      0      not kept    102,333
+018a  uncommitted   global route    -235.3 ps  -449800 ps not kept   10,566     none   not kept    not kept
+018b  uncommitted   ECO             -27.0 ps   -8094 ps   +3.2 ps   8,303      284    not kept    104,990
+018c  uncommitted   ECO             -102.7 ps  -9080 ps   -1.7 ps   6,304      286    not kept    102,113
+018p  9829304       sign-off        -27.1 ps   -9388 ps   +7.0 ps   8,303      284    13,681 um2  104,990
+018t  2fbf6f0       sign-off        -37.5 ps   -306 ps    +8.3 ps   1          0      not kept    88,807
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
@@ -114,3 +119,4 @@ Records
 - ``015-floorplan-trials-and-a-bounded-tree.rst``
 - ``016-queue-setback-and-port-margins.rst``
 - ``017-row-end-keepouts-and-cluster-grid.rst``
+- ``018-bank-pairs-and-tap-edge.rst``
