@@ -107,7 +107,7 @@ since) and 018t by commit ``2fbf6f0``, which repairs the top's slew to
 280 ps and again after hold repair: a first top on 018p's views, with the
 earlier settings, missed slew on 24 pins at SS (worst 0.377 ns, scan enable
 pins among them) in ``signoff --only slack,electrical``. Both were signed
-off whole with ``--record``.
+off whole with ``--record``; 018t's run had not ended (see below).
 
 =================== ============== ============== ==============
 Figure              017p / 017pt   018p / 018t    Limit
@@ -118,12 +118,13 @@ Partition hold      -10.8 ps FF    +7.0 ps        0
 Partition slew      10 pins        pass           0.32 ns
 Partition port skew pass           47.9 ps        45.45 ps
 Partition drop      0.30%          0.32%          0.5%
-Routing, drc, lvs   pass           pass           none
+Routing, drc, lvs   pass           pass; top drc  none
+                                   not ended
 Top setup           -110.7 ps      -37.5 ps       0
 Top hold            -0.3 ps FF     +8.3 ps        0
 Top slew            40 pins        pass           0.32 ns
-Top drop            not measured   TOP_DROP       1.9%
-Both levels, 1.25x  not run        IR_MARGIN      3%
+Top drop            not measured   1.80%          1.9%
+Both levels, 1.25x  not run        2.65%, hand    3%
 Flat timing, slow   -93.1 ps       -31.1 ps       0
 =================== ============== ============== ==============
 
@@ -136,7 +137,18 @@ Sign-off's lines for 018p (``SIGNOFF FAIL``, 25 checks pass)::
 
 And for 018t:
 
-TOP_LINES
+   fail setup/func/SS: -0.037451 ns (at least 0), opnd3_ready to u_partition3/opnd_ready; 18 of 39430 endpoints miss, by 0.3058 ns in all
+   fail min_period/func/SS: -0.007056 ns (at least 0), u_partition0/clk; 6 of 6 endpoints miss, by 0.04234 ns in all
+   fail port_buffers: 12774 ports meet logic with no buffer or pad between
+   error mutants: the bench does not build (tb/isu_probes.sv named dut.u_control on the flattened top)
+   PASS  ir  1.76 % VDD, 1.80 % VSS (from the ir logs); PASS lvs, routing, gatesim 24 of 24
+
+The top's run had not ended when these records were written: its drc
+windows and timing audit were still running, so its clock, SDC and exception
+checks, its drc and its verdict are not recorded here. The drop of both
+levels at 1.25 times the power, (0.32% + 1.80%) x 1.25 = 2.65%, is taken by
+hand from the two runs' drop figures; the own check reads the top's report,
+which the run writes at its end.
 
 Not run or open
 ---------------
