@@ -11,13 +11,13 @@ this document describes how the design is built so that you can work on it.
 Levels
 ------
 
-============  ==================  ===========================================
-Level         Module              Placed
-============  ==================  ===========================================
-partition     ``issue_partition`` six times, ``u_partition0`` to
-                                  ``u_partition5``
-top           ``angolar_isu``     once
-============  ==================  ===========================================
+============  ===================  ==========================================
+Level         Module               Placed
+============  ===================  ==========================================
+partition     ``issue_partition``  six times, ``u_partition0`` to
+                                   ``u_partition5``
+top           ``angolar_isu``      once
+============  ===================  ==========================================
 
 Partition p sits in row p/2 (row 0 is the north row) and column p%2 (column 0
 is the west column). West copies are placed R0 and east copies MY, so every
