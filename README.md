@@ -146,7 +146,10 @@ You need the installed `signoff` command, and the team's tools listed in
   holds nothing open, and a row for an item that passes fails the gate, as
   does a missing, stale or unreadable report. The 15-minute route can end
   with markers, and these fail CI until a row lists them or the route closes
-  in its time. `make check-routed-bad-input`, also part of `make ci`, holds
+  in its time. CI builds the top on the partition's placement views, since
+  it routes the partition without its ECO and views, so the top's rows hold
+  CI's figures, which are worse than those of the full build.
+  `make check-routed-bad-input`, also part of `make ci`, holds
   the gate to its cases in `tests/cases/routed`, bad inputs among them.
 - `make bench`, `make model`, `make LEVEL-STAGE` (synth, place, cts, groute,
   route, eco, final), `make own-checks`, `make signoff`.
