@@ -45,41 +45,68 @@ module isu_bank #(
   logic [1:0][2:0] age;
   logic [1:0][ROW_BITS-1:0] entry_data;
   logic [1:0][8:0] entry_tag;
-  logic [ROW_BITS-1:0] head_data;
+  logic [1:0] entry_pair;
+  logic [1:0] free_pair;
+  logic [1:0] take;
+  logic [1:0] remain;
+  logic [1:0] next_held;
+  logic [1:0][ROW_BITS-1:0] pair_data;
   logic [2:0] head_age;
   logic [6:0] write_addr;
   logic pair_q;
   logic [1:0][HALVES-1:0][255:0] macro_data;
 
-  // pick the oldest queued write
-  assign head_data = read_ptr[0] ? entry_data[0] : entry_data[1];
-  assign {drain_warp, drain_reg, drain_row} = read_ptr[0] ? entry_tag[0] : entry_tag[1];
+  // The oldest queued write drains when its macro pair is free. When the bank
+  // reads that pair, the younger write drains instead if its pair is free.
+  // The scoreboard holds a register until its rows are written, so the two
+  // entries never hold the same bank row and may drain in either order.
+  for (genvar i = 0; i < 2; i++) begin : g_pair_of
+    assign entry_pair[i] = isu_pkg::bank_row(entry_tag[i][8:6], entry_tag[i][5:1], entry_tag[i][0])[6];
+    assign free_pair[i] = held[i] && !(read_en && read_addr[6] == entry_pair[i]);
+  end
+  assign take = (free_pair & read_ptr) != 2'b00 ? read_ptr : (free_pair & ~read_ptr);
+
+  // Each pair gets the data of the entry that can drain into it, chosen from
+  // registers alone: the oldest entry if it is in that pair, else the other.
+  for (genvar p = 0; p < 2; p++) begin : g_pair_data
+    logic from_first;
+    assign from_first = read_ptr[0] ? entry_pair[0] == p[0] : entry_pair[1] != p[0];
+    assign pair_data[p] = from_first ? entry_data[0] : entry_data[1];
+  end
+  assign {drain_warp, drain_reg, drain_row} = take[0] ? entry_tag[0] : entry_tag[1];
   assign head_age = read_ptr[0] ? age[0] : age[1];
   assign write_addr = isu_pkg::bank_row(drain_warp, drain_reg, drain_row);
 
-  // A full queue with another row waiting for it, or an entry in its eighth
-  // cycle, takes its macro pair from reads. The scheduler sees write_urgent and
-  // holds back a read of that pair. A read of the other pair leaves the drain
-  // free, since the pairs are separate macros.
-  assign write_urgent = (held == 2'b11 && waiting) || (held != 2'b00 && head_age == AGE_LIMIT);
-  assign write_pair = write_addr[6];
-  assign drain = (held != 2'b00) && !(read_en && read_addr[6] == write_addr[6]);
+  // A full queue whose two writes share a macro pair, with another row waiting
+  // for it, or an entry in its eighth cycle, takes the oldest entry's pair from
+  // reads. The scheduler sees write_urgent and holds back a read of that pair.
+  // A full queue with one write in each pair drains one of them in any cycle,
+  // since the bank reads at most one pair.
+  assign write_urgent = (held == 2'b11 && waiting && entry_pair[0] == entry_pair[1])
+                     || (held != 2'b00 && head_age == AGE_LIMIT);
+  assign write_pair = read_ptr[0] ? entry_pair[0] : entry_pair[1];
+  assign drain = take != 2'b00;
+  assign remain = held & ~take;
+  assign next_held = remain | (enqueue ? write_ptr : 2'b00);
   assign room = held != 2'b11;
   assign pending = held != 2'b00;
 
-  // advance the queue
+  // Advance the queue. read_ptr marks the oldest entry and write_ptr the entry
+  // that the next write takes.
   always_ff @(posedge clk) begin
     if (rst) begin
       held <= 2'b00;
       write_ptr <= 2'b01;
       read_ptr <= 2'b01;
     end else begin
-      held <= (held & ~(drain ? read_ptr : 2'b00)) | (enqueue ? write_ptr : 2'b00);
-      if (enqueue) begin
-        write_ptr <= {write_ptr[0], write_ptr[1]};
+      held <= remain | (enqueue ? write_ptr : 2'b00);
+      if (next_held == 2'b01 || next_held == 2'b10) begin
+        write_ptr <= ~next_held;
       end
-      if (drain) begin
-        read_ptr <= {read_ptr[0], read_ptr[1]};
+      if (remain == 2'b01 || remain == 2'b10) begin
+        read_ptr <= remain;
+      end else if (remain == 2'b00 && enqueue) begin
+        read_ptr <= write_ptr;
       end
     end
   end
@@ -143,7 +170,7 @@ module isu_bank #(
         .ce(pair_read | pair_write),
         .we(pair_write),
         .addr(pair_addr),
-        .wdata(head_data[256*h +: 256]),
+        .wdata(pair_data[p][256*h +: 256]),
         .rdata(macro_data[p][h]),
         .bist_active(bist_active),
         .bist_cmd(bist_cmd),

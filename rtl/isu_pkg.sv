@@ -53,11 +53,11 @@ package isu_pkg;
   localparam int unsigned PART_SRAMS = 25;
 
   // Bank row of a register row: bit 6 picks the macro pair, bits 5 to 0 the macro row.
-  // The pair follows the parity of the warp and bit 2 of the register, so that warps
-  // of one kind and neighbouring registers spread over both pairs and a queued write
-  // finds its pair free while the bank reads the other one.
+  // The pair is the parity of the warp and the row bit. An op's two rows issue back to
+  // back, so in any bank its row 0 and row 1 read different pairs, whichever registers
+  // it names, and each pair is free at least once in every two read cycles.
   function automatic logic [6:0] bank_row(input logic [2:0] warp, input logic [4:0] register, input logic row);
-    return {^warp ^ register[2], warp[1:0], register[4:2], row};
+    return {^warp ^ row, warp[1:0], register[4:2], row};
   endfunction
 
 endpackage
