@@ -2402,14 +2402,26 @@ module angolar_isu_tb;
       check_status();
     endtask
 
+    // two sources of the sets, in different banks (numbers that differ mod 4)
+    function void pick_sources(int firsts[$], int seconds[$], output int first, output int second);
+      int others[$];
+      first = firsts[$urandom_range(firsts.size() - 1, 0)];
+      foreach (seconds[i]) if (seconds[i] % 4 != first % 4) others.push_back(seconds[i]);
+      second = others[$urandom_range(others.size() - 1, 0)];
+    endfunction
+
     // sustained mix whose pop rows read registers in two banks and write one
     task run_workload_pop_rows();
       int periods = 800;
       int pop_sources = 2;
       int pop_writes = 1;
       string lanes = "fixed";
+      string regs = "spread";
       string label;
       int next_dst[8];
+      int first_set[8][$];
+      int second_set[8][$];
+      int dst_set[8][$];
       longint start_rows[6];
       longint start_cycle;
       real lowest = 2.0;
@@ -2417,7 +2429,27 @@ module angolar_isu_tb;
       void'($value$plusargs("pop_sources=%d", pop_sources));
       void'($value$plusargs("pop_writes=%d", pop_writes));
       void'($value$plusargs("lanes=%s", lanes));
-      label = $sformatf("pop_rows_%0dr%0dw_%s", pop_sources, pop_writes, lanes);
+      void'($value$plusargs("regs=%s", regs));
+      label = $sformatf("pop_rows_%0dr%0dw_%s%s", pop_sources, pop_writes, lanes, regs == "spread" ? "" : {"_", regs});
+
+      // Register allocations that the mix allows, per warp w: the first source from first_set, the
+      // second from second_set in another bank, the destinations rotating over dst_set.
+      //   spread: sources 0 to 15, destinations 16 to 31
+      //   pair:   only registers whose bit 2 is 1 XOR the parity of w
+      //   bank:   the first source's row 0 and the second source's row 1 in bank 0, so every row
+      //           reads bank 0; destinations from 16 with a row in bank 0
+      for (int w = 0; w < 8; w++) begin
+        for (int r = 0; r < 32; r++) begin
+          bit keep = 1;
+          if (regs == "pair") keep = r[2] == (1'b1 ^ (^w[2:0]));
+          if (regs == "bank") keep = (r + w) % 4 == 0 || (r + w + 1) % 4 == 0;
+          if (!keep) continue;
+          if (r >= 16) dst_set[w].push_back(r);
+          else if (regs != "bank" || (r + w) % 4 == 0) first_set[w].push_back(r);
+          if (r < 16 && (regs != "bank" || (r + w + 1) % 4 == 0)) second_set[w].push_back(r);
+        end
+        if (regs != "spread" && regs != "pair" && regs != "bank") fail($sformatf("bench error: regs=%s", regs));
+      end
       for (int p = 0; p < 6; p++) begin
         lane_latency_min[p] = lanes == "random" ? 1 : 30;
         lane_latency_max[p] = lanes == "random" ? 64 : 30;
@@ -2429,29 +2461,32 @@ module angolar_isu_tb;
       kind_all(8'h0f);
       park_all(8'h00);
 
-      // registers 0 to 15 once, then periods of 12 rows with loads four periods ahead of their pops
-      init_registers(6'h3f, 8'hff, 16);
-      for (int w = 0; w < 8; w++) next_dst[w] = 16;
+      // every register once, then periods of 12 rows with loads four periods ahead of their pops
+      init_registers(6'h3f, 8'hff, regs == "spread" ? 16 : 32);
+      for (int w = 0; w < 8; w++) next_dst[w] = 0;
       for (int k = 0; k < periods + 4; k++) begin
         int queue = k % 4;
         if (k < periods)
-          push(load_op($urandom_range(15, 0), queue, random_mask(), 19'($urandom)), 6'h3f, 8'(1 << queue));
+          push(load_op(first_set[queue][$urandom_range(first_set[queue].size() - 1, 0)], queue, random_mask(),
+                       19'($urandom)), 6'h3f, 8'(1 << queue));
         if (k >= 4) begin
           int warp = 4 + queue;
-          int first = $urandom_range(15, 0);
-          int second = 4 * $urandom_range(3, 0) + (first + $urandom_range(3, 1)) % 4;
-          push(make_op(KIND_COMPUTE, pop_writes != 0, next_dst[warp], pop_sources >= 1, first,
+          int first;
+          int second;
+          pick_sources(first_set[warp], second_set[warp], first, second);
+          push(make_op(KIND_COMPUTE, pop_writes != 0, dst_set[warp][next_dst[warp]], pop_sources >= 1, first,
                        pop_sources >= 2, second, SRC2_POP, 0, queue, random_function()),
                6'h3f, 8'(1 << warp));
-          if (pop_writes != 0) next_dst[warp] = next_dst[warp] == 31 ? 16 : next_dst[warp] + 1;
+          if (pop_writes != 0) next_dst[warp] = (next_dst[warp] + 1) % dst_set[warp].size();
         end
         if (k < periods)
           for (int warp = 4; warp < 8; warp++) begin
-            int first = $urandom_range(15, 0);
-            int second = 4 * $urandom_range(3, 0) + (first + $urandom_range(3, 1)) % 4;
-            push(compute_op(next_dst[warp], first, second, SRC2_NONE, 0, 0, random_function()),
+            int first;
+            int second;
+            pick_sources(first_set[warp], second_set[warp], first, second);
+            push(compute_op(dst_set[warp][next_dst[warp]], first, second, SRC2_NONE, 0, 0, random_function()),
                  6'h3f, 8'(1 << warp));
-            next_dst[warp] = next_dst[warp] == 31 ? 16 : next_dst[warp] + 1;
+            next_dst[warp] = (next_dst[warp] + 1) % dst_set[warp].size();
           end
       end
       $display("[%0d] %0d periods queued: pops read %0d registers and write %0d, lanes %s (%0d to %0d cycles), L1 6 to 12 cycles",

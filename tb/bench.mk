@@ -8,7 +8,9 @@ BENCH_RUNS ?= test=workload test=pop_every test=idle test=reset test=tap_reset t
 	test=workload_pop_rows test=workload_pop_rows,lanes=random \
 	test=workload_pop_rows,pop_sources=1,lanes=random \
 	test=workload_pop_rows,pop_writes=0,lanes=random test=bist_status_coherent \
-	test=tap_reset,verilator+rand+reset+2,verilator+seed+1
+	test=tap_reset,verilator+rand+reset+2,verilator+seed+1 \
+	test=workload_pop_rows,regs=pair,lanes=random test=workload_pop_rows,regs=bank \
+	test=workload_pop_rows,regs=bank,lanes=random
 BENCH_PERIOD_NS ?= 0.909
 
 # kit cells that the RTL instantiates, read as a library
