@@ -28,13 +28,20 @@ package isu_probe_pkg;
   // bank write queues, seen at the entry gates and the macro pins
   // Each queue is held in a class object, because the simulator mixed up the
   // queues of a two-dimensional array of queues.
+  // Each queued write carries its bank row (pair, then macro row), taken from
+  // the writeback pins in the order that the port accepted the rows, since rows
+  // reach a bank's queue in that order. The writes at the macros are matched to
+  // the entries by row, since a queue may drain either entry.
   class write_queue;
     longint entered[$];
+    int row[$];
+    int arriving[$];
   endclass
 
   write_queue queues[PARTITIONS][BANKS];
   bit entering[PARTITIONS][BANKS];
   bit writing[PARTITIONS][BANKS];
+  int written_row[PARTITIONS][BANKS];
   int longest_wait;
 
   // BIST runs seen at the macro pins
@@ -238,8 +245,11 @@ module isu_sram_probe (
     if (idle_window && ce !== 1'b0)
       report($sformatf("SRAM %0d enabled with every warp parked and idle", sram));
 
-    // writes of the bank's queue
-    if (ce === 1'b1 && we === 1'b1) writing[partition][bank] = 1'b1;
+    // writes of the bank's queue, with the pair and row
+    if (ce === 1'b1 && we === 1'b1) begin
+      writing[partition][bank] = 1'b1;
+      written_row[partition][bank] = 64 * ((sram % 25 % 4) / 2) + int'(address);
+    end
 
     // every access of a BIST run in March C- order, 640 in all
     if (bist_window) begin
@@ -336,6 +346,8 @@ module isu_probe_checks;
 
   bit quiet;
   bit march_closed;
+  int accepted_bank[PARTITIONS];
+  int accepted_row[PARTITIONS];
   int wait_cycles;
 
   write_queue queue;
@@ -354,6 +366,25 @@ module isu_probe_checks;
 
   assign clock = angolar_isu_tb.clk;
 
+  // Rows that the writeback port takes at this edge, with their bank and bank
+  // row as the partition document gives them: row h of register r of warp w in
+  // bank (r + h + w) mod 4, macro row 16(w mod 4) + 2(r/4) + h, macro pair
+  // (w0 + w1 + w2 + h) mod 2. The lanes drive away from the edge, and the port's
+  // ready is read before the edge updates it.
+  always @(posedge clock) begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      accepted_bank[p] = -1;
+      if (angolar_isu_tb.wb_valid[p] === 1'b1 && angolar_isu_tb.wb_ready[p] === 1'b1) begin
+        automatic int w = int'(angolar_isu_tb.wb_warp[p]);
+        automatic int r = int'(angolar_isu_tb.wb_reg[p]);
+        automatic int h = int'(angolar_isu_tb.wb_row[p]);
+        automatic int pair = ((w & 1) + ((w >> 1) & 1) + ((w >> 2) & 1) + h) % 2;
+        accepted_bank[p] = (r + h + w) % 4;
+        accepted_row[p] = 64 * pair + 16 * (w % 4) + 2 * (r / 4) + h;
+      end
+    end
+  end
+
   always @(negedge clock) begin
     cycle = angolar_isu_tb.cycle;
 
@@ -361,34 +392,60 @@ module isu_probe_checks;
     // because the reset opens every entry gate and empties the queues.
     quiet = !angolar_isu_tb.rst_n || !angolar_isu_tb.checks_live || cycle < angolar_isu_tb.release_cycle + 12;
 
-    // match the writes at the macros to the entries in the order they entered
+    // match the writes at the macros to the queued entries by bank row
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
         queue = queues[p][b];
         if (quiet) begin
           queue.entered.delete();
+          queue.row.delete();
+          queue.arriving.delete();
         end else begin
-          if (writing[p][b] && queue.entered.size() != 0) begin
-            wait_cycles = int'(cycle - queue.entered[0]);
-            queue.entered.delete(0);
-            if (wait_cycles > longest_wait) begin
-              longest_wait = wait_cycles;
-              $display("[%0d] longest wait of a queued bank write so far: %0d cycles", cycle, longest_wait);
+          if (writing[p][b] && !bist_window) begin
+            automatic int found = -1;
+            foreach (queue.row[i]) if (found < 0 && queue.row[i] == written_row[p][b]) found = i;
+            // A write into an empty queue's bank is a BIST access, since BIST
+            // runs only on an idle partition.
+            if (found < 0 && queue.row.size() != 0) begin
+              report($sformatf("bank %0d of partition %0d wrote pair %0d row %0d, which no queued write holds", b, p,
+                               written_row[p][b] / 64, written_row[p][b] % 64));
+            end else if (found >= 0) begin
+              wait_cycles = int'(cycle - queue.entered[found]);
+              queue.entered.delete(found);
+              queue.row.delete(found);
+              if (wait_cycles > longest_wait) begin
+                longest_wait = wait_cycles;
+                $display("[%0d] longest wait of a queued bank write so far: %0d cycles", cycle, longest_wait);
+              end
             end
           end
-          if (entering[p][b]) queue.entered.push_back(cycle);
+          if (entering[p][b]) begin
+            if (queue.arriving.size() == 0) begin
+              report($sformatf("bank %0d of partition %0d queued a write that the writeback port did not take", b, p));
+            end else begin
+              queue.entered.push_back(cycle);
+              queue.row.push_back(queue.arriving.pop_front());
+            end
+          end
           if (queue.entered.size() > 2)
             report($sformatf("bank %0d of partition %0d holds %0d queued writes, its queue has 2 entries", b, p,
                              queue.entered.size()));
-          if (queue.entered.size() != 0 && cycle - queue.entered[0] >= QUEUE_CYCLES) begin
-            report($sformatf("bank %0d of partition %0d has not written a queued write by its eighth cycle in the queue (entered in cycle %0d)",
-                             b, p, queue.entered[0]));
-            queue.entered.delete(0);
+          foreach (queue.entered[i]) begin
+            if (cycle - queue.entered[i] >= QUEUE_CYCLES) begin
+              report($sformatf("bank %0d of partition %0d has not written a queued write by its eighth cycle in the queue (entered in cycle %0d)",
+                               b, p, queue.entered[i]));
+              queue.entered.delete(i);
+              queue.row.delete(i);
+              break;
+            end
           end
         end
+        // the row that the writeback port took at the last edge, for its bank
+        if (!quiet && accepted_bank[p] == b) queue.arriving.push_back(accepted_row[p]);
         entering[p][b] = 0;
         writing[p][b] = 0;
       end
+
     end
 
     // report progress once the probes have closed a watched window
