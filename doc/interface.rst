@@ -432,7 +432,8 @@ credits again, ISSUED counts from 0 and BIST is idle with its status bits
 clear. BIST_STAT.dropped is the exception. It is 1 after a reset during which
 a TAP start was standing, which the core acknowledges when the reset ends
 without running it, so that it cannot start BIST under live traffic. Every
-start whose Update-DR falling edge comes after ``rst_n`` falls is one of these.
+start whose Update-DR falling edge comes while ``rst_n`` is low is one of
+these, and so can be a start up to six ``clk`` cycles after ``rst_n`` rises.
 A start that the core took before it saw ``rst_n`` low, which a start raised
 up to about two cycles before ``rst_n`` falls may be, does not count. A BIST that was running
 is abandoned. SRAM contents are not cleared.
