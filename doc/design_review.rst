@@ -42,7 +42,8 @@ First review
        the rate is never recovered.
      - high
      - Each bank has a two-row write queue that drains when the bank is not
-       read. A read yields only to a full queue or an aged write.
+       read or reads the write's other macro pair. A read yields only to a
+       full queue that cannot drain beside it or an aged write.
      - ``workload`` with lane latencies of 9 and 10 cycles at once
    * - R4
      - If every compute op pops a token, the single memory port refills each

@@ -233,8 +233,8 @@ row is cleared when the row reaches its bank, so a later op that reads the
 register waits for it. A writeback and an operand read of the same bank in
 one cycle are both served: the read goes first, and the write waits in the
 bank's two-row queue. A queued write takes the bank from reads when the queue
-is full or when it has waited 8 cycles, so a stream of reads cannot hold a
-write back for longer. A writeback for a register that has no write pending
+is full and cannot drain beside the read, or when it has waited 8 cycles, so
+a stream of reads cannot hold a write back for longer. A writeback for a register that has no write pending
 is a protocol error, and the register's value is then undefined.
 
 Tokens and loads

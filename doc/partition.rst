@@ -146,11 +146,11 @@ Register banks
 --------------
 
 Row h of register r of warp w is in bank ``(r + h + w) mod 4``, at row
-``16(w mod 4) + 2(r/4) + h`` of macro pair ``(w0 + w1 + w2 + r2) mod 2``,
-where w0 to w2 are the bits of w and r2 is bit 2 of r. The pair follows the
-warp's parity and the register so that the warps of one kind, and the
-registers of one warp, spread over both pairs, and a queued write then finds
-its pair free in many cycles in which the bank reads. The low macro of each
+``16(w mod 4) + 2(r/4) + h`` of macro pair ``(w0 + w1 + w2 + h) mod 2``,
+where w0 to w2 are the bits of w. An op's row 0 and row 1 are granted back to
+back and read their sources in opposite pairs, whichever registers the op
+names, so each pair of a bank is free in at least one of an op's read
+cycles. The low macro of each
 pair holds bits 0 to 255 of the row and the high macro bits 256 to 511. A bank
 reads at most one row a cycle and its two pairs are separate macros.
 
@@ -162,13 +162,18 @@ different banks reads in one cycle. Two sources in one bank take two cycles.
 Write queues
 ~~~~~~~~~~~~
 
-Each bank has a write queue of two rows. A queued write drains in any cycle in
-which its macro pair is not read, which includes every cycle in which the bank
-is not read. A write is urgent, and holds back reads of its macro pair, when
-the queue is full and the writeback skid holds another row for the bank, or
-when the oldest entry is in its eighth cycle in the queue. A queued write is
-therefore written at the latest in its eighth cycle, and a full queue never
-blocks the writeback port for longer than one cycle.
+Each bank has a write queue of two rows. Its oldest write drains in any cycle
+in which its macro pair is not read, which includes every cycle in which the
+bank is not read; in a cycle in which the bank reads the oldest write's pair,
+the other write drains if it is in the other pair. The scoreboard keeps the
+two entries on different rows, so they may drain in either order. The queue
+is urgent, and holds back reads of the oldest write's pair, when it is full
+with both writes in one pair and the writeback skid holds another row for the
+bank, or when the oldest entry is in its eighth cycle in the queue. A full
+queue with one write in each pair drains one of them in every cycle, since
+the bank reads at most one pair. A queued write is therefore written at the
+latest in its eighth cycle, and a full queue never blocks the writeback port
+for longer than one cycle.
 
 The writeback row at the head of the skid moves into its bank's queue when the
 queue has a free entry.
@@ -305,8 +310,9 @@ follows.
   rate limit of three-source ops comes from the bank time that their writes
   need.
 * A queued write also drains in a cycle in which the bank reads its other macro
-  pair. A full queue takes the pair from reads only while another writeback
-  waits for the bank.
+  pair, the younger ahead of the older when only its pair is free. A full
+  queue takes a pair from reads only while another writeback waits for the
+  bank and both its writes are in that pair.
 * The scoreboard blocks an op while either row of any register that it reads
   or writes is pending.
 * A row 1 never waits for queue room, because row 0 reserves room for both

@@ -136,14 +136,14 @@ Register file
 
 Row h of register r of warp w is in bank ``(r + h + w) mod 4``, so the two
 rows of a register lie in different banks. Within the bank it is at row
-``16(w mod 4) + 2(r/4) + h`` of macro pair ``(w0 + w1 + w2 + r2) mod 2``
-(the parity of the warp's bits and bit 2 of r), and no two rows of a bank
+``16(w mod 4) + 2(r/4) + h`` of macro pair ``(w0 + w1 + w2 + h) mod 2``
+(the parity of the warp's bits and the row), and no two rows of a bank
 collide.
 Each bank is 128 rows of 512 bits made of two macros deep and two wide. The
 four banks allow four accesses a cycle. Each bank has a write queue of two
-rows, which drains in any cycle in which the bank is not read. A read yields
-to a write only when the queue is full or its oldest entry has waited 8
-cycles. With two reads a cycle each bank is idle half the time, so writebacks
+rows, which drains in any cycle in which the bank is not read or reads the
+other macro pair. A read yields to a write only when the queue is full with
+both writes in the read's pair or its oldest entry has waited 8 cycles. With two reads a cycle each bank is idle half the time, so writebacks
 never hold reads back in steady state, whatever the lanes' latency. The
 pending bit of a row clears when the row is written into its bank.
 
@@ -262,9 +262,10 @@ The RTL of both levels was frozen at commit ``0fb0d99``. From then on an RTL
 change must name its reason in the commit message: a sign-off report line, a
 review finding or a failing test. The changes since, each for a failing test,
 are commits ``f602201`` (the macro pair of a bank row), ``6408974`` (the TAP's
-update edge, dropped after power-up, the BIST_STATUS capture) and
-``1baaf3d`` (the TAP handshake at the start of a reset), the last commit that
-changed ``rtl/``.
+update edge, dropped after power-up, the BIST_STATUS capture),
+``1baaf3d`` (the TAP handshake at the start of a reset) and ``c5d0d1e`` (the
+macro pair from the row bit and the write queue's drain order), the last
+commit that changed ``rtl/``.
 The freeze also fixes the partition's outline at 205.632 x 285.120 um
 (58,630 um2), which the floorplan sizes from the synthesized cells and macros
 at a starting utilization of 62%, on the 1.728 um and 8.64 um grid.

@@ -165,9 +165,13 @@ The probes check the following in every run that includes them:
    * - Bank write queues
      - Each writeback that enters a bank's write queue (its entry gate
        opens) is written into the bank's macros at the latest in its eighth
-       cycle in the queue, and a queue never holds more than two rows. The
-       queues are not watched from the fall of ``rst_n`` until 12 cycles
-       after its release.
+       cycle in the queue, and a queue never holds more than two rows. Each
+       entry carries the bank row of the row that the writeback port took,
+       in the port's order, and a write at the macros removes the entry with
+       its row; a write of a row that no entry holds, while the queue holds
+       one, fails. A write into an empty queue's bank is taken as BIST's and
+       not checked. The queues are not watched from the fall of ``rst_n``
+       until 12 cycles after its release.
    * - SRAM upsets
      - In ``bist_upset`` the SRAMs that the run selects lose bit 0 of word
        0 after every write of ones there, so BIST must report exactly them.
@@ -363,6 +367,12 @@ Runs
        16 to 31. Lanes return each row 30 cycles after its operand row
        (``+lanes=random``: 1 to 64 cycles), the L1 answers in 6 to 12.
        ``+pop_sources=1`` and ``+pop_writes=0`` change the pop rows.
+       ``+regs=pair`` gives each warp only the registers whose bit 2 is 1
+       XOR the warp's parity (sources below 16, destinations from 16);
+       ``+regs=bank`` takes the first source so that its row 0, and the
+       second so that its row 1, lies in bank 0, and destinations with a
+       row there, so every row reads bank 0. Every register is written once
+       before the run with either.
      - Rows per cycle of each partition over 6,000 cycles after a
        3,000-cycle warm-up, at least 0.99.
      - Sustained workload
@@ -375,7 +385,7 @@ Runs
      - Every capture with done set shows fail and SRAM 0's fail bit.
      - Test access port
 
-``make bench`` runs all these runs with the probes, 21 with the variants of
+``make bench`` runs all these runs with the probes, 24 with the variants of
 ``workload_pop_rows`` and the random-state ``tap_reset``, and ``make ci`` runs ``make bench`` and
 ``make bench-powerup``. The bench of ``design.json`` holds the first twelve,
 which is sign-off's limit, and runs
@@ -443,9 +453,9 @@ in the same way.
 Results
 -------
 
-The run results below come from ``make -f tb/bench.mk bench`` on the RTL in
-the tree, with ``+period_ns=0.909`` and the probes built in. All 20 runs
-pass, in about 40 seconds together in Verilator after a build of about
+The run results below come from ``make -f tb/bench.mk bench`` on the RTL of
+commit ``c5d0d1e`` (bench of ``33d37a4``), with ``+period_ns=0.909`` and the
+probes built in. All 24 runs pass, in about 40 seconds together in Verilator after a build of about
 80 seconds on four threads.
 
 .. list-table::
@@ -491,8 +501,8 @@ pass, in about 40 seconds together in Verilator after a build of about
      -
    * - ``hazards``
      - pass
-     - A queued bank write waited at most 8 cycles, the limit, in the
-       writeback burst
+     - A queued bank write waited at most 5 cycles in the writeback burst
+       (the limit is 8)
    * - ``credits``
      - pass
      -
@@ -514,9 +524,11 @@ pass, in about 40 seconds together in Verilator after a build of about
        fail
    * - ``workload_pop_rows``
      - pass
-     - lowest partition 0.9995 with 30-cycle lanes, 0.9973 with random
-       lanes, 0.9977 with one-source pops, 0.9978 with pops that write no
-       register
+     - lowest partition 1.0000 with 30-cycle lanes, 0.9992 with random
+       lanes, 0.9993 with one-source pops, 0.9990 with pops that write no
+       register; ``+regs=pair`` 0.9990 with random lanes; ``+regs=bank``
+       1.0000 with 30-cycle lanes and 0.9933 with random lanes (0.9840,
+       0.9802 and 0.9623 on the RTL before ``c5d0d1e``, which failed)
    * - ``bist_status_coherent``
      - pass
      - no capture with done set lacked the fail bit, at the end of the run
