@@ -52,7 +52,8 @@ module isu_bank #(
   logic [1:0] next_held;
   logic [1:0][ROW_BITS-1:0] pair_data;
   logic [2:0] head_age;
-  logic [6:0] write_addr;
+  logic [1:0][5:0] pair_row;
+  logic [1:0] pair_write;
   logic pair_q;
   logic [1:0][HALVES-1:0][255:0] macro_data;
 
@@ -66,16 +67,28 @@ module isu_bank #(
   end
   assign take = (free_pair & read_ptr) != 2'b00 ? read_ptr : (free_pair & ~read_ptr);
 
-  // Each pair gets the data of the entry that can drain into it, chosen from
-  // registers alone: the oldest entry if it is in that pair, else the other.
+  // Each pair gets the data and row of the entry that can drain into it,
+  // chosen from registers alone: the oldest entry if it is in that pair, else
+  // the other. The pair writes when the oldest is in it and it is not read, or
+  // when the other is in it and the bank reads the oldest's pair. Only the
+  // enables wait for the bank read.
   for (genvar p = 0; p < 2; p++) begin : g_pair_data
     logic from_first;
+    logic [8:0] tag;
+    logic oldest_here;
+    logic other_here;
     assign from_first = read_ptr[0] ? entry_pair[0] == p[0] : entry_pair[1] != p[0];
     assign pair_data[p] = from_first ? entry_data[0] : entry_data[1];
+    assign tag = from_first ? entry_tag[0] : entry_tag[1];
+    assign pair_row[p] = isu_pkg::bank_row(tag[8:6], tag[5:1], tag[0])[5:0];
+    assign oldest_here = (held & read_ptr) != 2'b00 && write_pair == p[0];
+    assign other_here = (held & read_ptr) != 2'b00 && write_pair != p[0] && (held & ~read_ptr) != 2'b00
+                        && (read_ptr[0] ? entry_pair[1] : entry_pair[0]) == p[0];
+    assign pair_write[p] = (oldest_here && !(read_en && read_addr[6] == p[0]))
+                        || (other_here && read_en && read_addr[6] != p[0]);
   end
   assign {drain_warp, drain_reg, drain_row} = take[0] ? entry_tag[0] : entry_tag[1];
   assign head_age = read_ptr[0] ? age[0] : age[1];
-  assign write_addr = isu_pkg::bank_row(drain_warp, drain_reg, drain_row);
 
   // A full queue whose two writes share a macro pair, with another row waiting
   // for it, or an entry in its eighth cycle, takes the oldest entry's pair from
@@ -156,19 +169,17 @@ module isu_bank #(
   // place the macros, two deep and HALVES wide
   for (genvar p = 0; p < 2; p++) begin : g_pair
     logic pair_read;
-    logic pair_write;
     logic [5:0] pair_addr;
 
     assign pair_read = read_en && read_addr[6] == p[0];
-    assign pair_write = drain && write_addr[6] == p[0];
-    assign pair_addr = pair_read ? read_addr[5:0] : write_addr[5:0];
+    assign pair_addr = pair_read ? read_addr[5:0] : pair_row[p];
 
     for (genvar h = 0; h < HALVES; h++) begin : g_half
       isu_sram_64x256 u_sram (
         .clk(clk),
         .rst(rst),
-        .ce(pair_read | pair_write),
-        .we(pair_write),
+        .ce(pair_read | pair_write[p]),
+        .we(pair_write[p]),
         .addr(pair_addr),
         .wdata(pair_data[p][256*h +: 256]),
         .rdata(macro_data[p][h]),
