@@ -395,6 +395,8 @@ module isu_probe_checks;
     // match the writes at the macros to the queued entries by bank row
     for (int p = 0; p < PARTITIONS; p++) begin
       for (int b = 0; b < BANKS; b++) begin
+        // the queues may be read before the initial block has made them
+        if (queues[p][b] == null) queues[p][b] = new;
         queue = queues[p][b];
         if (quiet) begin
           queue.entered.delete();
