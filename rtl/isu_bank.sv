@@ -50,13 +50,9 @@ module isu_bank #(
   logic [1:0] take;
   logic [1:0] remain;
   logic [1:0] next_held;
-  logic [1:0] next_read_ptr;
-  logic [1:0] next_pair;
-  logic enqueue_pair;
   logic [1:0][ROW_BITS-1:0] pair_data;
   logic [2:0] head_age;
-  logic [1:0][5:0] pair_row;
-  logic [1:0] pair_write;
+  logic [6:0] write_addr;
   logic pair_q;
   logic [1:0][HALVES-1:0][255:0] macro_data;
 
@@ -64,52 +60,22 @@ module isu_bank #(
   // reads that pair, the younger write drains instead if its pair is free.
   // The scoreboard holds a register until its rows are written, so the two
   // entries never hold the same bank row and may drain in either order.
-  // Each entry keeps its row's macro pair in a register of its own.
-  assign enqueue_pair = isu_pkg::bank_row(enqueue_warp, enqueue_reg, enqueue_row)[6];
   for (genvar i = 0; i < 2; i++) begin : g_pair_of
-    logic pair_bit;
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        pair_bit <= 1'b0;
-      end else if (enqueue && write_ptr[i]) begin
-        pair_bit <= enqueue_pair;
-      end
-    end
-    assign entry_pair[i] = pair_bit;
-    assign next_pair[i] = (enqueue && write_ptr[i]) ? enqueue_pair : pair_bit;
+    assign entry_pair[i] = isu_pkg::bank_row(entry_tag[i][8:6], entry_tag[i][5:1], entry_tag[i][0])[6];
     assign free_pair[i] = held[i] && !(read_en && read_addr[6] == entry_pair[i]);
   end
   assign take = (free_pair & read_ptr) != 2'b00 ? read_ptr : (free_pair & ~read_ptr);
 
-  // Each pair gets the data and row of the entry that can drain into it: the
-  // oldest entry if it is in that pair, else the other. The choice is kept in
-  // a register, set from the queue's next state, so that the data and row
-  // muxes are steered from registers. The pair writes when the oldest is in it
-  // and it is not read, or when the other is in it and the bank reads the
-  // oldest's pair. Only the enables wait for the bank read.
+  // Each pair gets the data of the entry that can drain into it, chosen from
+  // registers alone: the oldest entry if it is in that pair, else the other.
   for (genvar p = 0; p < 2; p++) begin : g_pair_data
     logic from_first;
-    logic [8:0] tag;
-    logic oldest_here;
-    logic other_here;
-    always_ff @(posedge clk) begin
-      if (rst) begin
-        from_first <= 1'b1;
-      end else begin
-        from_first <= next_read_ptr[0] ? next_pair[0] == p[0] : next_pair[1] != p[0];
-      end
-    end
+    assign from_first = read_ptr[0] ? entry_pair[0] == p[0] : entry_pair[1] != p[0];
     assign pair_data[p] = from_first ? entry_data[0] : entry_data[1];
-    assign tag = from_first ? entry_tag[0] : entry_tag[1];
-    assign pair_row[p] = isu_pkg::bank_row(tag[8:6], tag[5:1], tag[0])[5:0];
-    assign oldest_here = (held & read_ptr) != 2'b00 && write_pair == p[0];
-    assign other_here = (held & read_ptr) != 2'b00 && write_pair != p[0] && (held & ~read_ptr) != 2'b00
-                        && (read_ptr[0] ? entry_pair[1] : entry_pair[0]) == p[0];
-    assign pair_write[p] = (oldest_here && !(read_en && read_addr[6] == p[0]))
-                        || (other_here && read_en && read_addr[6] != p[0]);
   end
   assign {drain_warp, drain_reg, drain_row} = take[0] ? entry_tag[0] : entry_tag[1];
   assign head_age = read_ptr[0] ? age[0] : age[1];
+  assign write_addr = isu_pkg::bank_row(drain_warp, drain_reg, drain_row);
 
   // A full queue whose two writes share a macro pair, with another row waiting
   // for it, or an entry in its eighth cycle, takes the oldest entry's pair from
@@ -122,8 +88,6 @@ module isu_bank #(
   assign drain = take != 2'b00;
   assign remain = held & ~take;
   assign next_held = remain | (enqueue ? write_ptr : 2'b00);
-  assign next_read_ptr = (remain == 2'b01 || remain == 2'b10) ? remain
-                       : (remain == 2'b00 && enqueue) ? write_ptr : read_ptr;
   assign room = held != 2'b11;
   assign pending = held != 2'b00;
 
@@ -135,11 +99,15 @@ module isu_bank #(
       write_ptr <= 2'b01;
       read_ptr <= 2'b01;
     end else begin
-      held <= next_held;
+      held <= remain | (enqueue ? write_ptr : 2'b00);
       if (next_held == 2'b01 || next_held == 2'b10) begin
         write_ptr <= ~next_held;
       end
-      read_ptr <= next_read_ptr;
+      if (remain == 2'b01 || remain == 2'b10) begin
+        read_ptr <= remain;
+      end else if (remain == 2'b00 && enqueue) begin
+        read_ptr <= write_ptr;
+      end
     end
   end
 
@@ -188,17 +156,19 @@ module isu_bank #(
   // place the macros, two deep and HALVES wide
   for (genvar p = 0; p < 2; p++) begin : g_pair
     logic pair_read;
+    logic pair_write;
     logic [5:0] pair_addr;
 
     assign pair_read = read_en && read_addr[6] == p[0];
-    assign pair_addr = pair_read ? read_addr[5:0] : pair_row[p];
+    assign pair_write = drain && write_addr[6] == p[0];
+    assign pair_addr = pair_read ? read_addr[5:0] : write_addr[5:0];
 
     for (genvar h = 0; h < HALVES; h++) begin : g_half
       isu_sram_64x256 u_sram (
         .clk(clk),
         .rst(rst),
-        .ce(pair_read | pair_write[p]),
-        .we(pair_write[p]),
+        .ce(pair_read | pair_write),
+        .we(pair_write),
         .addr(pair_addr),
         .wdata(pair_data[p][256*h +: 256]),
         .rdata(macro_data[p][h]),
