@@ -264,8 +264,8 @@ review finding or a failing test. The changes since, each for a failing test,
 are commits ``f602201`` (the macro pair of a bank row), ``6408974`` (the TAP's
 update edge, dropped after power-up, the BIST_STATUS capture),
 ``1baaf3d`` (the TAP handshake at the start of a reset) and ``c5d0d1e`` (the
-macro pair from the row bit and the write queue's drain order), the last
-commit that changed ``rtl/``.
+macro pair from the row bit and the write queue's drain order), whose RTL is
+the one in the tree and laid out.
 The freeze also fixes the partition's outline at 205.632 x 285.120 um
 (58,630 um2), which the floorplan sizes from the synthesized cells and macros
 at a starting utilization of 62%, on the 1.728 um and 8.64 um grid.
