@@ -1987,6 +1987,49 @@ module angolar_isu_tb;
       set_park(3, 8'hff);
     endtask
 
+    // Writebacks into one macro pair of a bank while a warp reads that pair for
+    // three cycles a row: warp 4 reads registers 0, 4 and 8, so its row 0 reads
+    // bank 0 three times in pair 1, and warps 2, 3, 5, 6 and 7 write one row
+    // each into bank 0, pair 1. A full queue whose writes share that pair must
+    // take the pair from the reads, so that the writeback port closes for one
+    // cycle at most (checked at the pins in every cycle).
+    task same_pair_writes();
+      int writers[5] = '{2, 3, 5, 6, 7};
+      int classes[5] = '{2, 0, 2, 1, 1};
+      int next[5] = '{0, 0, 0, 0, 0};
+      for (int p = 0; p < 6; p++) begin
+        lane_latency_min[p] = 1;
+        lane_latency_max[p] = 12;
+        lane_reorder[p] = 1;
+      end
+      park_all(8'h03);
+      $display("[%0d] same-pair writes: warp 4 reads bank 0, pair 1 for three cycles a row", cycle);
+      for (int i = 0; i < 240; i++) begin
+        automatic int k = i % 5;
+        push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, 0, 1'b1, 4, SRC2_REG, 8, 0, random_function()),
+             6'h3f, 8'b0001_0000);
+        push(compute_op(16 + classes[k] + 4 * next[k], -1, -1, SRC2_NONE, 0, 0, random_function()),
+             6'h3f, 8'(1 << writers[k]));
+        next[k] = (next[k] + 1) % 4;
+      end
+      wait_quiet(20000);
+
+      // The same with one source: register 0 is read in bank 0, pair 1 by row 0
+      // of warp 4 and row 1 of warp 3, so reads of that pair by operand 0 alone
+      // can follow each other; warps 2, 5, 6 and 7 write.
+      $display("[%0d] same-pair writes: warps 3 and 4 read bank 0, pair 1 with one source", cycle);
+      for (int i = 0; i < 320; i++) begin
+        automatic int k = (i % 4 == 0) ? 0 : 1 + i % 4;
+        push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, 0, 1'b0, 0, SRC2_NONE, 0, 0, random_function()),
+             6'h3f, 8'(i % 2 == 0 ? 8'b0001_0000 : 8'b0000_1000));
+        push(compute_op(16 + classes[k] + 4 * next[k], -1, -1, SRC2_NONE, 0, 0, random_function()),
+             6'h3f, 8'(1 << writers[k]));
+        next[k] = (next[k] + 1) % 4;
+      end
+      wait_quiet(20000);
+      park_all(8'hff);
+    endtask
+
     // a pop's credit reaches a waiting load within three cycles
     // a dense burst of writebacks into a bank that two warps read in every cycle
     task writeback_burst();
@@ -2160,6 +2203,7 @@ module angolar_isu_tb;
       writeback_burst();
       starved_banks(1);
       starved_banks(3);
+      same_pair_writes();
       park_all(8'hff);
       check_status();
     endtask
