@@ -2014,13 +2014,13 @@ module angolar_isu_tb;
       end
       wait_quiet(20000);
 
-      // The same with one source: register 0 is read in bank 0, pair 1 by row 0
-      // of warp 4 and row 1 of warp 3, so reads of that pair by operand 0 alone
-      // can follow each other; warps 2, 5, 6 and 7 write.
-      $display("[%0d] same-pair writes: warps 3 and 4 read bank 0, pair 1 with one source", cycle);
-      for (int i = 0; i < 320; i++) begin
+      // Warps 3 and 4 both read registers 0, 4 and 8, so row 1 of warp 3 and
+      // row 0 of warp 4 read bank 0, pair 1 through operands 0, 1 and 2 for up
+      // to six cycles a row; warps 2, 5, 6 and 7 write.
+      $display("[%0d] same-pair writes: warps 3 and 4 read bank 0, pair 1 for six cycles a row", cycle);
+      for (int i = 0; i < 640; i++) begin
         automatic int k = (i % 4 == 0) ? 0 : 1 + i % 4;
-        push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, 0, 1'b0, 0, SRC2_NONE, 0, 0, random_function()),
+        push(make_op(KIND_COMPUTE, 1'b0, 0, 1'b1, 0, 1'b1, 4, SRC2_REG, 8, 0, random_function()),
              6'h3f, 8'(i % 2 == 0 ? 8'b0001_0000 : 8'b0000_1000));
         push(compute_op(16 + classes[k] + 4 * next[k], -1, -1, SRC2_NONE, 0, 0, random_function()),
              6'h3f, 8'(1 << writers[k]));
