@@ -302,7 +302,11 @@ Runs
        and 1, return with a lane latency of 100 while warps 4 and 5 read
        bank 0 in every row with three-source ops. The same follows into
        banks 1 and 2 and into banks 3 and 0, with both banks of the pair
-       read in every row.
+       read in every row. Then, with lane latencies of 1 to 12 out of
+       order, warps 2, 3, 5, 6 and 7 write one row each into bank 0, macro
+       pair 1, while warp 4 reads that pair for three cycles a row
+       (registers 0, 4 and 8), and then warps 2, 5, 6 and 7 write it while
+       warps 3 and 4 both read it for up to six cycles a row.
      - Read-after-write and write-after-write order, the op with unused
        fields issues before the writebacks return, ``BUSY<p>`` reads 0x180
        while each load waits, the write issues within 24 cycles of its
@@ -454,7 +458,7 @@ Results
 -------
 
 The run results below come from ``make -f tb/bench.mk bench`` on the RTL of
-commit ``c5d0d1e`` (bench of ``33d37a4``), with ``+period_ns=0.909`` and the
+commit ``c5d0d1e`` (bench of ``59d14ad``), with ``+period_ns=0.909`` and the
 probes built in. All 24 runs pass, in about 40 seconds together in Verilator after a build of about
 80 seconds on four threads.
 
@@ -501,8 +505,8 @@ probes built in. All 24 runs pass, in about 40 seconds together in Verilator aft
      -
    * - ``hazards``
      - pass
-     - A queued bank write waited at most 5 cycles in the writeback burst
-       (the limit is 8)
+     - A queued bank write waited at most 7 cycles, in the writes into one
+       macro pair (the limit is 8)
    * - ``credits``
      - pass
      -
@@ -734,13 +738,21 @@ the tree, where every run still passed.
        L1 when ``rst_n`` fell. Only a reset shorter than the interface
        document allows could show it.
 
-The partition's mutants check of run 018p drew a new set on the RTL with
-the bank pair mapping: with the extra bench it caught 28 of 30 (93.3%) and
-19 of 20 in control, which meet sign-off's bars, and the bench of
-``design.json`` alone 25 of 30 and 16 of 20: one short of the bar over all
-modules, which binds at a release. Two survivors of that draw are new and
-have no better test yet; the reasons below are reasoned from the RTL, not
-tried by hand:
+Runs 019p and 019t drew new sets on the RTL of ``c5d0d1e`` (the macro pair
+from the row bit). The partition's recorded check caught 28 of 30 (93.3%)
+and 18 of 20 in control with the extra bench, and 25 of 30 and 15 of 20 by
+the bench of ``design.json`` alone, one short of the bar over all modules.
+Run again alone on the bench of ``6176c86`` (``--only mutants``, not a
+recorded run), whose ``hazards`` writes into one macro pair while a warp
+reads it, the bench alone caught 26 of 30 (86.7%) and 15 of 20, which meet
+both bars. The top's recorded check, on the bench of ``6176c86``, caught
+25 of 30 (83.3%) and 18 of 20 by the bench of ``design.json`` alone, one short of the bar
+over all modules. The bench of ``59d14ad`` has ``hazards`` read that pair for
+up to six cycles a row through operands 0, 1 and 2; the survivors of the
+bank scheduler below were put by hand into copies of the RTL (in every
+partition at once) and fail it at sign-off's seed (``+verilator+seed+1
++verilator+rand+reset+1``), while the design passes. No sign-off run has used
+that bench yet.
 
 .. list-table::
    :header-rows: 1
@@ -748,36 +760,53 @@ tried by hand:
 
    * - Level
      - Mutant
-     - Why no run catches it
+     - Why no run catches it, or what catches it now
    * - partition
-     - ``isu_pkg``: ``^warp`` stuck at 1 in the bank row of operand 1 in
-       ``u_operand`` (survivor 12)
-     - That copy of the bank row only decides whether operand 1 is blocked
-       by an urgent queued write to its macro pair. A wrong pair matters
-       only in a cycle with an urgent write in that bank, which the pair
-       mapping has made rare, and then changes when the read is granted,
-       not the data.
+     - ``isu_regfile``: bank 1 left out of ``pending`` (survivor 10)
+     - The same term as the first survivor above: the root enable is the
+       same with and without it for every legal input.
+   * - partition
+     - ``isu_pkg``: ``^warp`` inverted in the bank row of operand 0 in
+       ``u_operand`` (survivor 12 of the recorded run)
+     - Caught by the bench of ``6176c86`` in the mutants run of its own;
+       by hand, ``hazards`` of ``59d14ad`` fails (``wb5_ready low in two
+       cycles in a row``).
+   * - partition
+     - ``isu_operand``: ``write_urgent[bank[k]]`` stuck at 0 in
+       ``blocked`` (survivor 92, control)
+     - An urgent write then never holds back a read. By hand, with the
+       urgent write ignored for every operand, or for operand 0, 1 or 2
+       alone, ``hazards`` of ``59d14ad`` fails at sign-off's seed; with the
+       default seed the cases of operand 0 and 1 pass it.
    * - partition
      - ``isu_bank``: ``waited != AGE_LIMIT`` inverted for entry 1 of bank 0
-       (survivor 108, control)
-     - Entry 1 of a write queue reaches the age limit only when a write
-       waits eight cycles behind reads of its pair, which the pair mapping
-       has made rare in the bench's traffic. The queue age probe catches the
-       same mutant in other banks (see above).
-
-The top's mutants check of run 018t ended in an error, since the probe of
-the TAP's synchronizers named them from the bench and the mutated top is
-flattened; the probe is now bound into the TAP module. Run again alone
-(``signoff run signoff/angolar_isu.toml --only mutants``, not a recorded
-run), it passed: 27 of 30 (90%, one proved equivalent and one set aside) and
-18 of 20 in control with the extra bench, 83.3% and 90.0% by the bench of
-``design.json`` alone, one short of the bar over all modules. Its control
-survivor ``'!acknowledge' stuck at 1`` in the handshake's drop is now caught
-by ``tap_reset`` (checked with the mutant put into a copy of the RTL by
-hand); its other new survivors, the age limit of a write queue entry in
-partition 1 and ``wb_bank == b[1:0]`` inverted in a bank's waiting flag of
-partition 1 (caught by the extra bench, not by ``design.json`` alone), have
-no better test yet.
+       (survivor 107, control)
+     - No better test. With the row bit in the pair, a pair of a bank is
+       read for at most six cycles in a row (two rows of three reads), so
+       a write waits at most seven cycles in the bench (``hazards``), and
+       the age limit of eight is not reached in any run; the mutant may be
+       equivalent for legal inputs, which is reasoned, not proved.
+   * - top
+     - ``isu_op_distributor``: bit 1 of ``space`` stuck at 0 in
+       ``space != 8`` (survivor 0)
+     - As the second survivor above.
+   * - top
+     - ``isu_req_relay``: reset of the relay's count lost (survivor 11)
+     - As the third survivor above.
+   * - top
+     - ``isu_pkg``: bit 6 of operand 2's bank row inverted in partition 0
+       (survivor 14)
+     - By hand (in every partition), ``hazards`` of ``59d14ad`` fails at
+       sign-off's seed.
+   * - top
+     - ``isu_bank``: ``held[0]`` stuck at 0 in the age count of entry 0,
+       bank 1, partition 1 (survivor 92, control)
+     - As survivor 107 of the partition: no better test.
+   * - top
+     - ``isu_operand``: bit 1 of operand 2's bank index stuck at 1 where it
+       picks ``write_urgent``, partition 1 (survivor 109, control)
+     - By hand (in every partition), ``hazards`` of ``59d14ad`` fails at
+       sign-off's seed.
 
 Each of these checks was seen to fail once on a design or bench changed
 outside the tree:
