@@ -79,12 +79,16 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 018c  uncommitted   ECO             -102.7 ps  -9080 ps   -1.7 ps   6,304      286    not kept    102,113
 018p  9829304       sign-off        -27.1 ps   -9388 ps   +7.0 ps   8,303      284    13,681 um2  104,990
 018t  2fbf6f0       sign-off        -37.5 ps   -306 ps    +8.3 ps   1          0      not kept    88,807
+019b  3b10d31       detailed route  -159.6 ps  -186404 ps -6.0 ps   6,155      265    not kept    101,045
+019c  3fc2a60       detailed route  -223.8 ps  -134480 ps -12.1 ps  14,045     3,280  not kept    103,471
+019p  c5d0d1e       sign-off        -47.6 ps   -19920 ps  +5.7 ps   6,945      262    13,580 um2  101,552
+019t  c5d0d1e       sign-off        -33.9 ps   -1511 ps   +10.7 ps  101        0      not kept    94,737
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
 counts the six partitions. Run 017c is the top of commit ``50fb542`` on 016q's views, and 017r the partition of commit ``dd9e11c`` rebuilt
 from 017p's placement and 017s its ECO stage again, whose sign-off rows are ``signoff --only slack,electrical``; run 017p's area is cell area alone,
-and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
+and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
 
@@ -120,3 +124,4 @@ Records
 - ``016-queue-setback-and-port-margins.rst``
 - ``017-row-end-keepouts-and-cluster-grid.rst``
 - ``018-bank-pairs-and-tap-edge.rst``
+- ``019-row-pairs-and-either-entry-drain.rst``
