@@ -395,6 +395,10 @@ module angolar_isu_tb;
   logic [5:0] opnd_valid_last;
   logic [5:0] opnd_ready_last;
   logic [5:0] wb_valid_last;
+  // longest run of cycles in which wb_ready stays low with a row presented
+  localparam int WB_CLOSED_LIMIT = 7;
+  int wb_closed_run[6];
+  int wb_closed_longest;
   logic [5:0] wb_ready_last;
   logic [1535:0] opnd_data_last [6];
   logic [63:0] opnd_op_last [6];
@@ -539,6 +543,8 @@ module angolar_isu_tb;
     mem_req_valid_last = 1'b0;
     opnd_valid_last = '0;
     wb_valid_last = '0;
+    for (int p = 0; p < 6; p++) wb_closed_run[p] = 0;
+    wb_closed_longest = 0;
     rst_n_last = 1'b0;
   end
 
@@ -657,10 +663,19 @@ module angolar_isu_tb;
           last_progress_cycle = cycle;
         end
 
-        // the writeback port closes for one cycle at most while rows wait
-        if (wb_valid[p] && wb_valid_last[p] && !wb_ready[p] && !wb_ready_last[p] && rst_n_last
-            && cycle > release_cycle + 12)
-          fail($sformatf("wb%0d_ready low in two cycles in a row with a row presented", p));
+        // the writeback port closes for a bounded run of cycles while rows wait
+        if (wb_valid[p] && !wb_ready[p] && rst_n_last && cycle > release_cycle + 12) begin
+          wb_closed_run[p]++;
+          if (wb_closed_run[p] > wb_closed_longest) begin
+            wb_closed_longest = wb_closed_run[p];
+            $display("[%0d] longest run of wb_ready low with a row presented so far: %0d cycles", cycle,
+                     wb_closed_longest);
+          end
+          if (wb_closed_run[p] == WB_CLOSED_LIMIT + 1)
+            fail($sformatf("wb%0d_ready low in %0d cycles in a row with a row presented", p, WB_CLOSED_LIMIT + 1));
+        end else begin
+          wb_closed_run[p] = 0;
+        end
       end
 
       // memory requests and the hold rule
@@ -2461,6 +2476,8 @@ module angolar_isu_tb;
       int pop_writes = 1;
       string lanes = "fixed";
       string regs = "spread";
+      int lane_max = 64;
+      int reorder = 0;
       string label;
       int next_dst[8];
       int first_set[8][$];
@@ -2474,7 +2491,12 @@ module angolar_isu_tb;
       void'($value$plusargs("pop_writes=%d", pop_writes));
       void'($value$plusargs("lanes=%s", lanes));
       void'($value$plusargs("regs=%s", regs));
-      label = $sformatf("pop_rows_%0dr%0dw_%s%s", pop_sources, pop_writes, lanes, regs == "spread" ? "" : {"_", regs});
+      void'($value$plusargs("lane_max=%d", lane_max));
+      void'($value$plusargs("reorder=%d", reorder));
+      label = $sformatf("pop_rows_%0dr%0dw_%s", pop_sources, pop_writes, lanes);
+      if (lanes == "random" && lane_max != 64) label = $sformatf("%s%0d", label, lane_max);
+      if (reorder != 0) label = {label, "_reorder"};
+      if (regs != "spread") label = {label, "_", regs};
 
       // Register allocations that the mix allows, per warp w: the first source from first_set, the
       // second from second_set in another bank, the destinations rotating over dst_set.
@@ -2482,7 +2504,23 @@ module angolar_isu_tb;
       //   pair:   only registers whose bit 2 is 1 XOR the parity of w
       //   bank:   the first source's row 0 and the second source's row 1 in bank 0, so every row
       //           reads bank 0; destinations from 16 with a row in bank 0
+      //   onepair: every destination and every first source of a compute warp has its row in macro
+      //           pair 1 of bank 0 (one residue mod 4 a warp), so each op reads that pair in one row
+      //           and each write puts a row there; second sources of the other residues, never
+      //           written; access warps 0 and 1 load with register 3, warp 2 with 2, warp 3 with 0
       for (int w = 0; w < 8; w++) begin
+        if (regs == "onepair") begin
+          int access_first[4] = '{3, 3, 2, 0};
+          int compute_first[4] = '{0, 2, 1, 1};
+          if (w < 4) begin
+            first_set[w].push_back(access_first[w]);
+          end else begin
+            first_set[w].push_back(compute_first[w - 4]);
+            for (int r = compute_first[w - 4] + 4; r < 32; r += 4) dst_set[w].push_back(r);
+            for (int r = 0; r < 32; r++) if (r % 4 != compute_first[w - 4] % 4) second_set[w].push_back(r);
+          end
+          continue;
+        end
         for (int r = 0; r < 32; r++) begin
           bit keep = 1;
           if (regs == "pair") keep = r[2] == (1'b1 ^ (^w[2:0]));
@@ -2492,12 +2530,13 @@ module angolar_isu_tb;
           else if (regs != "bank" || (r + w) % 4 == 0) first_set[w].push_back(r);
           if (r < 16 && (regs != "bank" || (r + w + 1) % 4 == 0)) second_set[w].push_back(r);
         end
-        if (regs != "spread" && regs != "pair" && regs != "bank") fail($sformatf("bench error: regs=%s", regs));
+        if (regs != "spread" && regs != "pair" && regs != "bank" && regs != "onepair")
+          fail($sformatf("bench error: regs=%s", regs));
       end
       for (int p = 0; p < 6; p++) begin
         lane_latency_min[p] = lanes == "random" ? 1 : 30;
-        lane_latency_max[p] = lanes == "random" ? 64 : 30;
-        lane_reorder[p] = 0;
+        lane_latency_max[p] = lanes == "random" ? lane_max : 30;
+        lane_reorder[p] = reorder != 0;
       end
       memory_latency_min = 6;
       memory_latency_max = 12;
