@@ -57,7 +57,6 @@ module isu_regfile #(
       .read_addr(read_addr[b]),
       .read_data(read_data[b]),
       .room(room[b]),
-      .waiting(wb_valid && wb_bank == b[1:0]),
       .enqueue(wb_pop && wb_bank == b[1:0]),
       .enqueue_data(wb_data),
       .enqueue_warp(wb_warp),
