@@ -45,47 +45,62 @@ module isu_bank #(
   logic [1:0][ROW_BITS-1:0] entry_data;
   logic [1:0][8:0] entry_tag;
   logic [1:0] entry_pair;
-  logic [1:0] pair_held;
-  logic [1:0] pair_first;
-  logic [1:0] pair_read;
-  logic [1:0] pair_write;
+  logic [1:0] free_pair;
   logic [1:0] take;
   logic [1:0] remain;
   logic [1:0] next_held;
+  logic [1:0][ROW_BITS-1:0] pair_data;
   logic [2:0] head_age;
-  logic oldest_pair;
   logic pair_q;
+  logic [1:0][5:0] pair_row;
+  logic [1:0] pair_held;
+  logic [1:0] pair_read;
+  logic [1:0] pair_write;
+  logic oldest_pair;
   logic [1:0][HALVES-1:0][255:0] macro_data;
 
-  // Each macro pair has its own next write, chosen from registers alone: the
-  // oldest entry in that pair. The scoreboard holds a register until its rows
-  // are written, so the two entries never hold the same bank row and may drain
-  // in either order.
-  for (genvar p = 0; p < 2; p++) begin : g_pair_next
+  // The oldest queued write drains when its macro pair is free. When the bank
+  // reads that pair, the younger write drains instead if its pair is free.
+  // The scoreboard holds a register until its rows are written, so the two
+  // entries never hold the same bank row and may drain in either order.
+  for (genvar i = 0; i < 2; i++) begin : g_pair_of
+    assign entry_pair[i] = isu_pkg::bank_row(entry_tag[i][8:6], entry_tag[i][5:1], entry_tag[i][0])[6];
+    assign free_pair[i] = held[i] && !(read_en && read_addr[6] == entry_pair[i]);
+  end
+  assign take = (free_pair & read_ptr) != 2'b00 ? read_ptr : (free_pair & ~read_ptr);
+
+  // Each pair gets the data and row of the entry that can drain into it,
+  // chosen from registers alone: the oldest entry if it is in that pair, else
+  // the other. The bank read only gates the enables, so the schedule reaches
+  // the macros through no choice of entry.
+  for (genvar p = 0; p < 2; p++) begin : g_pair_data
+    logic from_first;
+    assign from_first = read_ptr[0] ? entry_pair[0] == p[0] : entry_pair[1] != p[0];
+    assign pair_data[p] = from_first ? entry_data[0] : entry_data[1];
+    assign pair_row[p] = from_first ? isu_pkg::bank_row(entry_tag[0][8:6], entry_tag[0][5:1], entry_tag[0][0])[5:0]
+                                    : isu_pkg::bank_row(entry_tag[1][8:6], entry_tag[1][5:1], entry_tag[1][0])[5:0];
     assign pair_held[p] = (held[0] && entry_pair[0] == p[0]) || (held[1] && entry_pair[1] == p[0]);
-    assign pair_first[p] = held[0] && entry_pair[0] == p[0] && (read_ptr[0] || !(held[1] && entry_pair[1] == p[0]));
     assign pair_read[p] = read_en && read_addr[6] == p[0];
   end
   assign oldest_pair = read_ptr[0] ? entry_pair[0] : entry_pair[1];
 
-  // One write a cycle drains into a pair that the bank does not read: the
-  // oldest write when its pair is free, else the write of the other pair.
+  // A pair takes a write when it holds one and is not read: the oldest write,
+  // or the other pair's when the oldest one's pair is read. This is the entry
+  // that take names.
   for (genvar p = 0; p < 2; p++) begin : g_pair_write
     assign pair_write[p] = pair_held[p] && !pair_read[p]
                         && (oldest_pair == p[0] || !pair_held[1 - p] || pair_read[1 - p]);
   end
-  assign take[0] = (pair_write[0] && pair_first[0]) || (pair_write[1] && pair_first[1]);
-  assign take[1] = (pair_write[0] && !pair_first[0]) || (pair_write[1] && !pair_first[1]);
   assign {drain_warp, drain_reg, drain_row} = take[0] ? entry_tag[0] : entry_tag[1];
-  assign drain = pair_write != 2'b00;
   assign head_age = read_ptr[0] ? age[0] : age[1];
 
   // The oldest entry in its eighth cycle takes its macro pair from reads. The
   // scheduler sees write_urgent and holds back a read of that pair. A full
   // queue otherwise waits for a free pair, and the writeback port holds its
-  // row meanwhile.
+  // next row meanwhile.
   assign write_urgent = held != 2'b00 && head_age == AGE_LIMIT;
   assign write_pair = oldest_pair;
+  assign drain = take != 2'b00;
   assign remain = held & ~take;
   assign next_held = remain | (enqueue ? write_ptr : 2'b00);
   assign room = held != 2'b11;
@@ -99,7 +114,7 @@ module isu_bank #(
       write_ptr <= 2'b01;
       read_ptr <= 2'b01;
     end else begin
-      held <= next_held;
+      held <= remain | (enqueue ? write_ptr : 2'b00);
       if (next_held == 2'b01 || next_held == 2'b10) begin
         write_ptr <= ~next_held;
       end
@@ -136,17 +151,14 @@ module isu_bank #(
 
     logic [ROW_BITS-1:0] data;
     logic [8:0] tag;
-    logic pair;
 
     always_ff @(posedge entry_clk) begin
       data <= enqueue_data;
       tag <= {enqueue_warp, enqueue_reg, enqueue_row};
-      pair <= isu_pkg::bank_row(enqueue_warp, enqueue_reg, enqueue_row)[6];
     end
 
     assign entry_data[i] = data;
     assign entry_tag[i] = tag;
-    assign entry_pair[i] = pair;
   end
 
   // remember which pair the last read used
@@ -158,14 +170,9 @@ module isu_bank #(
 
   // place the macros, two deep and HALVES wide
   for (genvar p = 0; p < 2; p++) begin : g_pair
-    logic [ROW_BITS-1:0] write_data;
-    logic [5:0] write_addr;
     logic [5:0] pair_addr;
 
-    assign write_data = pair_first[p] ? entry_data[0] : entry_data[1];
-    assign write_addr = pair_first[p] ? isu_pkg::bank_row(entry_tag[0][8:6], entry_tag[0][5:1], entry_tag[0][0])[5:0]
-                                      : isu_pkg::bank_row(entry_tag[1][8:6], entry_tag[1][5:1], entry_tag[1][0])[5:0];
-    assign pair_addr = pair_read[p] ? read_addr[5:0] : write_addr;
+    assign pair_addr = pair_read[p] ? read_addr[5:0] : pair_row[p];
 
     for (genvar h = 0; h < HALVES; h++) begin : g_half
       isu_sram_64x256 u_sram (
@@ -174,7 +181,7 @@ module isu_bank #(
         .ce(pair_read[p] | pair_write[p]),
         .we(pair_write[p]),
         .addr(pair_addr),
-        .wdata(write_data[256*h +: 256]),
+        .wdata(pair_data[p][256*h +: 256]),
         .rdata(macro_data[p][h]),
         .bist_active(bist_active),
         .bist_cmd(bist_cmd),
