@@ -12,9 +12,13 @@ foreach pattern $unbuffered_ports {
   set_dont_touch [get_nets $pattern]
 }
 
-global_placement -timing_driven -routability_driven -density $place_density
+# The first placement goes by wires and routes alone. With timing weights, the placer drew the
+# queue entries of the east lanes' north band to their output registers in the crowded north-west
+# corner, away from the crossbar at the east channel's north end (run 020: global route overflow
+# 17,318 tracks with the weights, 8,280 without them).
+global_placement -routability_driven -density $place_density
 
-# Stitch the chains on the first placement, then let the placer take in the new nets
+# Stitch the chains on the first placement, then let the placer take in the new nets, with timing
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density
 
