@@ -43,7 +43,8 @@ First review
      - high
      - Each bank has a two-row write queue that drains when the bank is not
        read or reads the write's other macro pair. A read yields only to a
-       full queue that cannot drain beside it or an aged write.
+       write that has waited 8 cycles; a full queue holds the next
+       writeback in the writeback port.
      - ``workload`` with lane latencies of 9 and 10 cycles at once
    * - R4
      - If every compute op pops a token, the single memory port refills each

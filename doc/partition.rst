@@ -156,24 +156,26 @@ reads at most one row a cycle and its two pairs are separate macros.
 
 The bank scheduler gives each bank to the lowest operand that needs it. An
 operand that finds its bank taken by a lower operand, or its macro pair taken
-by an urgent write, waits for the next cycle. A row whose sources lie in three
-different banks reads in one cycle. Two sources in one bank take two cycles.
+by an urgent write (one that has waited 8 cycles), waits for the next cycle. A
+row whose sources lie in three different banks reads in one cycle. Two sources
+in one bank take two cycles.
 
 Write queues
 ~~~~~~~~~~~~
 
-Each bank has a write queue of two rows. Its oldest write drains in any cycle
-in which its macro pair is not read, which includes every cycle in which the
-bank is not read; in a cycle in which the bank reads the oldest write's pair,
-the other write drains if it is in the other pair. The scoreboard keeps the
-two entries on different rows, so they may drain in either order. The queue
-is urgent, and holds back reads of the oldest write's pair, when it is full
-with both writes in one pair and the writeback skid holds another row for the
-bank, or when the oldest entry is in its eighth cycle in the queue. A full
-queue with one write in each pair drains one of them in every cycle, since
-the bank reads at most one pair. A queued write is therefore written at the
-latest in its eighth cycle, and a full queue never blocks the writeback port
-for longer than one cycle.
+Each bank has a write queue of two rows. Each pair's next write is the oldest
+entry in that pair, and its row and data are chosen from the entries'
+registers alone; the bank's read only gates the macro enables. One write a
+cycle drains: the oldest when its pair is not read, which includes every cycle
+in which the bank is not read, and else the other pair's write if that pair is
+not read. The scoreboard keeps the two entries on different rows, so they may
+drain in either order. The queue is urgent, and holds back reads of the oldest
+write's pair, only when the oldest entry is in its eighth cycle in the queue,
+so a queued write is written at the latest in its eighth cycle. A full queue
+makes the next writeback for its bank wait at the head of the skid, and the
+skid lowers ``wb_ready``; since the head waits at most seven cycles,
+``wb_ready`` is low for at most seven cycles in a row while the lanes present
+a row.
 
 The writeback row at the head of the skid moves into its bank's queue when the
 queue has a free entry.

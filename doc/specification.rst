@@ -141,11 +141,15 @@ rows of a register lie in different banks. Within the bank it is at row
 collide.
 Each bank is 128 rows of 512 bits made of two macros deep and two wide. The
 four banks allow four accesses a cycle. Each bank has a write queue of two
-rows, which drains in any cycle in which the bank is not read or reads the
-other macro pair. A read yields to a write only when the queue is full with
-both writes in the read's pair or its oldest entry has waited 8 cycles. With two reads a cycle each bank is idle half the time, so writebacks
-never hold reads back in steady state, whatever the lanes' latency. The
-pending bit of a row clears when the row is written into its bank.
+rows, which drains one write in any cycle in which the bank is not read or
+reads the other macro pair. A read yields to a write only when the queue's
+oldest entry has waited 8 cycles. A full queue holds the next writeback in
+the writeback port, which then lowers ``wb_ready``; the lanes keep the row.
+Bursts of writes into one macro pair thus wait in the lanes instead of taking
+reads. The bench measures the sustained mix at 0.998 rows a cycle or more
+under five register allocations, one of which puts every write's row in bank
+0 into one macro pair. The pending bit of a row clears when the row is
+written into its bank.
 
 Tokens and credits
 ~~~~~~~~~~~~~~~~~~
@@ -263,9 +267,11 @@ change must name its reason in the commit message: a sign-off report line, a
 review finding or a failing test. The changes since, each for a failing test,
 are commits ``f602201`` (the macro pair of a bank row), ``6408974`` (the TAP's
 update edge, dropped after power-up, the BIST_STATUS capture),
-``1baaf3d`` (the TAP handshake at the start of a reset) and ``c5d0d1e`` (the
-macro pair from the row bit and the write queue's drain order), whose RTL is
-the one in the tree and laid out.
+``1baaf3d`` (the TAP handshake at the start of a reset), ``c5d0d1e`` (the
+macro pair from the row bit and the write queue's drain order) and
+``ec7861e`` and ``55e8671`` (each macro pair's row from registers, and no
+read held back for a waiting writeback), whose RTL is the one in the tree and
+laid out.
 The freeze also fixes the partition's outline at 205.632 x 285.120 um
 (58,630 um2), which the floorplan sizes from the synthesized cells and macros
 at a starting utilization of 62%, on the 1.728 um and 8.64 um grid.

@@ -112,8 +112,8 @@ The bench checks:
   not use (a disabled source, ``src2_sel`` 3, ``dst`` without ``dst_en``)
   never makes it wait for a write,
 * that a valid row or request holds while its ready is low,
-* that ``wb<p>_ready`` is never low in two cycles in a row while the lanes
-  present a row in both,
+* that ``wb<p>_ready`` is low for at most seven cycles in a row while the
+  lanes present a row,
 * ``ISSUED<p>`` and ``BUSY<p>`` whenever the traffic has drained, and
   ``BUSY<p>`` while a load waits for its return,
 * every register's reset value and read and write behaviour, BIST results,
@@ -311,8 +311,8 @@ Runs
        fields issues before the writebacks return, ``BUSY<p>`` reads 0x180
        while each load waits, the write issues within 24 cycles of its
        writeback, a ninth load waits, and the freed credit arrives at most
-       3 cycles after the pop. ``wb<p>_ready`` low in no two cycles in a
-       row during the burst. With the probes, every queued write reaches
+       3 cycles after the pop. ``wb<p>_ready`` low for at most seven
+       cycles in a row during the burst. With the probes, every queued write reaches
        its bank by its eighth cycle in the queue in all four banks.
      - Issue, writeback age limit, credits
    * - ``credits``
@@ -375,8 +375,16 @@ Runs
        XOR the warp's parity (sources below 16, destinations from 16);
        ``+regs=bank`` takes the first source so that its row 0, and the
        second so that its row 1, lies in bank 0, and destinations with a
-       row there, so every row reads bank 0. Every register is written once
-       before the run with either.
+       row there, so every row reads bank 0. ``+regs=onepair`` gives each
+       compute warp one first source and destinations of its residue mod 4
+       (warp 4: source 0, destinations 4 to 28 in steps of 4; warp 5: 2 and
+       6 to 30; warps 6 and 7: 1 and 5 to 29) and second sources of the
+       other residues, never written, so every op reads bank 0 pair 1 in
+       one row and every write puts a row there; access warps 0 and 1 load
+       with register 3, warp 2 with 2 and warp 3 with 0. ``+lane_max=N``
+       bounds the random lane latency, and ``+reorder=1`` presents the due
+       rows in random order. Every register is written once before the run
+       with any of these.
      - Rows per cycle of each partition over 6,000 cycles after a
        3,000-cycle warm-up, at least 0.99.
      - Sustained workload
@@ -426,10 +434,10 @@ input buffer and four in an intake), so the bound is applied only while
 their warps and those of the presented op all have their ``op_space`` bit
 set.
 
-The Writeback section states that ``wb<p>_ready`` is low in no two cycles in
-a row while the lanes present a row in both, and the bench checks that rule.
-It does not bound single low cycles, which the registered ready needs
-whenever a row has to wait.
+The Writeback section states that ``wb<p>_ready`` is low for at most seven
+cycles in a row while the lanes present a row, and the bench checks that
+bound and prints the longest run that it sees. It does not bound how often
+``wb<p>_ready`` falls.
 
 Measuring the issue rate
 ------------------------
@@ -528,11 +536,14 @@ probes built in. All 24 runs pass, in about 40 seconds together in Verilator aft
        fail
    * - ``workload_pop_rows``
      - pass
-     - lowest partition 1.0000 with 30-cycle lanes, 0.9992 with random
-       lanes, 0.9993 with one-source pops, 0.9990 with pops that write no
-       register; ``+regs=pair`` 0.9990 with random lanes; ``+regs=bank``
-       1.0000 with 30-cycle lanes and 0.9933 with random lanes (0.9840,
-       0.9802 and 0.9623 on the RTL before ``c5d0d1e``, which failed)
+     - lowest partition 1.0000 with 30-cycle lanes, and with random lanes,
+       one-source pops and pops that write no register; ``+regs=pair``
+       0.9995 with random lanes; ``+regs=bank`` 1.0000 with 30-cycle lanes
+       and 0.9993 with random lanes; ``+regs=onepair`` 0.9998, 0.9998 and
+       0.9982 with lanes of 1 to 16, 1 to 24 and 1 to 40 cycles out of
+       order (0.9828, 0.9748 and 0.9763 on the RTL of ``c5d0d1e``, which
+       failed). The longest run of ``wb<p>_ready`` low with a row presented
+       is 2 cycles in these runs and 5 in ``hazards`` at sign-off's seed
    * - ``bist_status_coherent``
      - pass
      - no capture with done set lacked the fail bit, at the end of the run
@@ -852,11 +863,12 @@ outside the tree:
      - partition 4 got two of six requests in a row under full load (last
        six 1 3 4 0 2 4)
    * - Mutant by hand: ``remain != 2'b11`` inverted in the writeback
-       input's ready (``workload``, ``reset``, ``hazards``)
-     - ``wb0_ready`` low in two cycles in a row with a row presented
-   * - Mutant by hand: ``blocked`` ignored for the third source
-       (``hazards``, writeback burst)
-     - ``wb0_ready`` low in two cycles in a row with a row presented
+       input's ready (``hazards``)
+     - bank 1 of partition 5 queued a write that the writeback port did not
+       take
+   * - Mutant by hand: the writeback port's head held back in 10 cycles of
+       every 64 (``workload``)
+     - ``wb4_ready`` low in 8 cycles in a row with a row presented
    * - Mutant by hand: ``bist_active`` inverted in the clear of
        ``bist_fail`` in ``isu_sram_64x256`` (``bist_upset``)
      - BIST_FAIL word 0 reads feaaffff after the second upset run, where
@@ -875,12 +887,10 @@ outside the tree:
    * - Mutant by hand: warp 0 clock gate enable stuck at 1 (``idle``)
      - clock gate of warp 0 of partition 0 open with the warp parked and
        idle
-   * - Mutant by hand: ``waited != AGE_LIMIT`` inverted in ``isu_bank``,
-       and entry 0 of the bank queue never ageing (``hazards``)
+   * - Mutant by hand: an SRAM pair written only when its bank is not read
+       at all (``workload_pop_rows`` with ``+regs=bank``)
      - bank 0 of partition 0 has not written a queued write by its eighth
-       cycle in the queue (entered in cycle 15226), for both. With
-       ``+keep_going`` and the bursts into banks 1 to 3, entry 0 never
-       ageing fails the same check in all four banks
+       cycle in the queue (entered in cycle 682)
    * - Mutant by hand: BIST data register of ``isu_regfile_64x64`` stuck at
        0 (``bist``, ``bist_upset``)
      - SRAM 16 in BIST, access 66 is a write of word 0 with data 0, element
