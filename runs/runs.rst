@@ -83,12 +83,22 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 019c  3fc2a60       detailed route  -223.8 ps  -134480 ps -12.1 ps  14,045     3,280  not kept    103,471
 019p  c5d0d1e       sign-off        -47.6 ps   -19920 ps  +5.7 ps   6,945      262    13,580 um2  101,552
 019t  c5d0d1e       sign-off        -33.9 ps   -1511 ps   +10.7 ps  101        0      not kept    94,737
+020a  ec7861e       global route    -169.4 ps  -91536 ps  +1.4 ps   21,557     none   not kept    102,767
+020b  uncommitted   placement       -165.5 ps  -19006 ps  -18.0 ps  not run    none   not kept    92,712
+020c  uncommitted   placement       -32.9 ps   -32.9 ps   -18.3 ps  not run    none   not kept    91,115
+020e  uncommitted   detailed route  -152.9 ps  -86770 ps  +1.5 ps   8,618      149    not kept    100,997
+020f  55e8671       global route    -142.1 ps  -55741 ps  -7.0 ps   17,318     none   not kept    101,430
+020g  uncommitted   placement       -171.2 ps  -584.4 ps  +7.6 ps   not run    none   not kept    91,759
+020h  uncommitted   global route    -281.9 ps  -497652 ps -25.3 ps  4,441      none   not kept    100,420
+020i  uncommitted   global route    -163.2 ps  -110031 ps -11.0 ps  8,280      none   not kept    101,655
+020p  55e8671       sign-off        -94.2 ps   -10730 ps  -8.9 ps   8,280      493    13,514 um2  102,105
+020t  5822c79       sign-off        -118.0 ps  -1471 ps   -9.3 ps   0          0      not kept    87,107
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
 counts the six partitions. Run 017c is the top of commit ``50fb542`` on 016q's views, and 017r the partition of commit ``dd9e11c`` rebuilt
 from 017p's placement and 017s its ECO stage again, whose sign-off rows are ``signoff --only slack,electrical``; run 017p's area is cell area alone,
-and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
+and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Runs 020a to 020i are the placement trials of run 020 (020i the flow of ``5822c79`` on ``55e8671``, repeated as 020p), 020p's area is cell area alone and its DRC count the router's before the ECO stage, which left 14 markers. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
 
