@@ -147,7 +147,7 @@ oldest entry has waited 8 cycles. A full queue holds the next writeback in
 the writeback port, which then lowers ``wb_ready``; the lanes keep the row.
 Bursts of writes into one macro pair thus wait in the lanes instead of taking
 reads. The bench measures the sustained mix at 0.998 rows a cycle or more
-under five register allocations, one of which puts every write's row in bank
+under four register allocations, one of which puts every write's row in bank
 0 into one macro pair. The pending bit of a row clears when the row is
 written into its bank.
 

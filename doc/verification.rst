@@ -749,21 +749,15 @@ the tree, where every run still passed.
        L1 when ``rst_n`` fell. Only a reset shorter than the interface
        document allows could show it.
 
-Runs 019p and 019t drew new sets on the RTL of ``c5d0d1e`` (the macro pair
-from the row bit). The partition's recorded check caught 28 of 30 (93.3%)
-and 18 of 20 in control with the extra bench, and 25 of 30 and 15 of 20 by
-the bench of ``design.json`` alone, one short of the bar over all modules.
-Run again alone on the bench of ``6176c86`` (``--only mutants``, not a
-recorded run), whose ``hazards`` writes into one macro pair while a warp
-reads it, the bench alone caught 26 of 30 (86.7%) and 15 of 20, which meet
-both bars. The top's recorded check, on the bench of ``6176c86``, caught
-25 of 30 (83.3%) and 18 of 20 by the bench of ``design.json`` alone, one short of the bar
-over all modules. The bench of ``59d14ad`` has ``hazards`` read that pair for
-up to six cycles a row through operands 0, 1 and 2; the survivors of the
-bank scheduler below were put by hand into copies of the RTL (in every
-partition at once) and fail it at sign-off's seed (``+verilator+seed+1
-+verilator+rand+reset+1``), while the design passes. No sign-off run has used
-that bench yet.
+Run 020p drew a new set on the RTL of ``55e8671`` (the write queue that
+holds the next writeback in the port) with the bench of ``de67d2c``. Its
+recorded check caught 28 of 30 (93.3%) and 17 of 20 in control with the
+extra bench, and 25 of 30 (83.3%) and 15 of 20 by the bench of
+``design.json`` alone, one short of the bar over all modules at a release.
+Run 020t's check caught 27 of 30 (90%) and 17 of 20 with the extra bench
+(one more proved equivalent, one set aside), and 25 of 30 (83.3%) and 17 of
+20 by the bench of ``design.json`` alone, one short of the bar over all
+modules.
 
 .. list-table::
    :header-rows: 1
@@ -771,32 +765,42 @@ that bench yet.
 
    * - Level
      - Mutant
-     - Why no run catches it, or what catches it now
+     - Why no run catches it
    * - partition
      - ``isu_regfile``: bank 1 left out of ``pending`` (survivor 10)
      - The same term as the first survivor above: the root enable is the
        same with and without it for every legal input.
    * - partition
      - ``isu_pkg``: ``^warp`` inverted in the bank row of operand 0 in
-       ``u_operand`` (survivor 12 of the recorded run)
-     - Caught by the bench of ``6176c86`` in the mutants run of its own;
-       by hand, ``hazards`` of ``59d14ad`` fails (``wb5_ready low in two
-       cycles in a row``).
+       ``u_operand`` (survivor 12)
+     - That row bit only picks the pair that an urgent write blocks, and no
+       bench run makes a write urgent (below).
    * - partition
      - ``isu_operand``: ``write_urgent[bank[k]]`` stuck at 0 in
        ``blocked`` (survivor 92, control)
-     - An urgent write then never holds back a read. By hand, with the
-       urgent write ignored for every operand, or for operand 0, 1 or 2
-       alone, ``hazards`` of ``59d14ad`` fails at sign-off's seed; with the
-       default seed the cases of operand 0 and 1 pass it.
+     - No better test. Since an op's two rows read opposite pairs of a
+       bank, a pair is read for at most six cycles in a row (two rows of
+       three reads), and since a full queue no longer turns urgent for a
+       waiting writeback, the age limit is the only urgency left; no bench
+       run reaches it. By hand, with every urgent write ignored, with the
+       age limit never reached in any entry, or with ``blocked`` ignored for
+       the third source, ``hazards`` passes at both seeds, and no queued
+       write waits past its seventh cycle. The age limit is reached only
+       when an older write of the other pair takes the pair's free cycles
+       first, which no run arranges; the mutant is not proved equivalent.
    * - partition
      - ``isu_bank``: ``waited != AGE_LIMIT`` inverted for entry 1 of bank 0
-       (survivor 107, control)
-     - No better test. With the row bit in the pair, a pair of a bank is
-       read for at most six cycles in a row (two rows of three reads), so
-       a write waits at most seven cycles in the bench (``hazards``), and
-       the age limit of eight is not reached in any run; the mutant may be
-       equivalent for legal inputs, which is reasoned, not proved.
+       (survivor 108, control)
+     - As survivor 92: the entry then never ages, and no run needs its
+       age limit.
+   * - partition
+     - ``isu_bank``: ``enqueue`` stuck at 1 in ``remain == 2'b00 &&
+       enqueue`` of bank 0's oldest-entry pointer (survivor 109, control)
+     - The pointer then moves to the next write's entry in every cycle in
+       which the queue ends empty. It is read only while the queue holds a
+       write, and the first write into an empty queue sets it to that same
+       entry, so the queue behaves the same for every input; reasoned, not
+       proved.
    * - top
      - ``isu_op_distributor``: bit 1 of ``space`` stuck at 0 in
        ``space != 8`` (survivor 0)
@@ -807,17 +811,8 @@ that bench yet.
    * - top
      - ``isu_pkg``: bit 6 of operand 2's bank row inverted in partition 0
        (survivor 14)
-     - By hand (in every partition), ``hazards`` of ``59d14ad`` fails at
-       sign-off's seed.
-   * - top
-     - ``isu_bank``: ``held[0]`` stuck at 0 in the age count of entry 0,
-       bank 1, partition 1 (survivor 92, control)
-     - As survivor 107 of the partition: no better test.
-   * - top
-     - ``isu_operand``: bit 1 of operand 2's bank index stuck at 1 where it
-       picks ``write_urgent``, partition 1 (survivor 109, control)
-     - By hand (in every partition), ``hazards`` of ``59d14ad`` fails at
-       sign-off's seed.
+     - As survivor 12 of the partition: that bit only picks the pair that an
+       urgent write blocks.
 
 Each of these checks was seen to fail once on a design or bench changed
 outside the tree:
