@@ -33,6 +33,8 @@ set m7_strap_offset 6.8
 # Placement
 set unbuffered_ports {opnd* wb*}
 set place_density 0.6
+# The first global placement pass with timing weights
+set first_place_timing 1
 set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* HB*}
 
 # Scan

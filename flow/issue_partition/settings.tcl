@@ -49,6 +49,8 @@ set stub_reach 1.0
 # Placement
 set unbuffered_ports {}
 set place_density 0.55
+# The first global placement pass by wires and routes alone, without timing weights
+set first_place_timing 0
 set dont_use_cells {SDF* ICG* DFFHQx4_* DFFLQx4_* DHL* DLL* HB*}
 
 # Scan
