@@ -154,10 +154,12 @@ slow corner by its own estimate. The 34 clock pins of the 16 SRAMs and 9
 register files are then moved onto an early branch of their own
 (``flow/memory_clock.tcl``). Each pin gets a buffer beside it, fed from the
 net of the same tree, below the same clock gate, whose driver stands within
-25 um and arrives at the fast corner at least 60 ps plus the new buffer's
+25 um and arrives at the fast corner at least 45 ps plus the new buffer's
 delay ahead of the registers' mean. Pins that still come out short are moved
 to an earlier net, a few rounds. The branch that the builder drew to the pin
-is taken out.
+is taken out. The nearest net that is early enough often lies far up the
+tree, so a pin that comes out more than 10 ps over the lead gets delay
+buffers ahead of its own buffer, one a round, until it is within that.
 
 The memories need 50 ps of hold at every input and corner, and their write
 data come from registers through a single gate. With their clock pins
@@ -165,7 +167,11 @@ balanced to the registers, nearly every memory input needs a delay cell, and
 these stand in the channels, which global routing already finds full. With
 the early branch none does after the tree stage, and the 218 ps read starts
 early. You pay for it in setup at the memory inputs, of which the address
-paths have the least slack.
+paths have the least slack: each picosecond of lead at the fast corner costs
+nearly two at the slow one. Run 020p's leads of 50 to 115 ps (60 wanted,
+no delay buffers) left every memory input at least 27 ps of hold slack at
+the fast corner, a register file with a lead of 10 ps as well, which is why
+the lead is now 45 ps and held to at most 55.
 
 The early branch must start close to the pin, because ASAP7's wires are slow.
 A buffer at a distant tree net and 100 um of M5 to the pin take some 90 ps

@@ -18,7 +18,8 @@
 # Settings: memory_clock_lead (ps), memory_clock_pins (pin names on macros), memory_clock_buffer,
 # memory_clock_buffer_delay (ps, allowance for the new buffer and its wire at the fast corner),
 # memory_clock_reach (um), memory_clock_rounds, memory_clock_tolerance (ps short of the lead that
-# a pin may end).
+# a pin may end); optional memory_clock_trim (ps over the lead that a pin may end before it gets a
+# delay buffer) and memory_clock_trim_rounds.
 
 set memory_block [ord::get_db_block]
 
@@ -284,13 +285,70 @@ for {set round 1} {$round <= $memory_clock_rounds + 1} {incr round} {
   }
 }
 
+# Trim the leads that came out far over the wanted one: a pin whose nearest early enough net lies
+# much further up the tree gets delay buffers ahead of its own buffer, one a round, since each ps of
+# lead at the fast corner costs nearly two of setup at the slow one on every input of the macro (run
+# 020p: leads of 50 to 115 ps against 60 wanted, and the SRAM inputs the worst setup ends, with the
+# clock pins 160 to 270 ps ahead of their start registers at SS)
+if {[info exists memory_clock_trim]} {
+  set memory_trim_index 0
+  for {set round 1} {$round <= $memory_clock_trim_rounds} {incr round} {
+    set trimmed 0
+    foreach pin $memory_pins {
+      lassign $pin full_name buffer root x y before target
+      set lead [expr {$memory_register_mean - [memory_clock_arrival $full_name]}]
+      if {$lead <= $memory_clock_lead + $memory_clock_trim} {
+        continue
+      }
+      set input ""
+      foreach buffer_iterm [$buffer getITerms] {
+        if {[$buffer_iterm isInputSignal]} {
+          set input $buffer_iterm
+        }
+      }
+      set tap [$input getNet]
+      incr memory_trim_index
+      set name memory_clock_trim_$memory_trim_index
+      set trim [odb::dbInst_create $memory_block $memory_master $name]
+      $trim setLocation {*}[$buffer getLocation]
+      $trim setPlacementStatus PLACED
+      set trim_net [odb::dbNet_create $memory_block ${name}_net]
+      $trim_net setSigType CLOCK
+      memory_clock_touch $buffer 0
+      $input disconnect
+      $input connect $trim_net
+      memory_clock_touch $buffer 1
+      foreach trim_iterm [$trim getITerms] {
+        if {[$trim_iterm isOutputSignal]} {
+          $trim_iterm connect $trim_net
+        } elseif {[$trim_iterm isInputSignal]} {
+          $trim_iterm connect $tap
+        }
+      }
+      memory_clock_touch $trim 1
+      incr trimmed
+    }
+    puts "report: memory clock trim round $round put a delay buffer ahead of $trimmed pins"
+    if {$trimmed == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set memory_register_mean [memory_clock_register_mean]
+  }
+}
+
 set memory_worst_lead 1e9
+set memory_most_lead -1e9
 foreach pin $memory_pins {
   lassign $pin full_name buffer root x y before target
   set after [memory_clock_arrival $full_name]
   set lead [expr {$memory_register_mean - $after}]
   if {$lead < $memory_worst_lead} {
     set memory_worst_lead $lead
+  }
+  if {$lead > $memory_most_lead} {
+    set memory_most_lead $lead
   }
   set source ""
   foreach buffer_iterm [$buffer getITerms] {
@@ -301,5 +359,5 @@ foreach pin $memory_pins {
   puts [format "report: memory clock %s early arrival %.1f -> %.1f ps (lead %.1f ps), from %s" \
     $full_name $before $after $lead $source]
 }
-puts [format "report: %d memory clock pins on branches of their own, %d tree buffers taken out, least lead %.1f ps against %.1f wanted" \
-  $memory_index $memory_pruned $memory_worst_lead $memory_clock_lead]
+puts [format "report: %d memory clock pins on branches of their own, %d tree buffers taken out, leads %.1f to %.1f ps against %.1f wanted" \
+  $memory_index $memory_pruned $memory_worst_lead $memory_most_lead $memory_clock_lead]

@@ -5,8 +5,13 @@ set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set hold_margin 5
 # The memories' clock pins come this far (ps) ahead of the registers' mean at the fast corner, from a
-# branch of their own, so that SRAM and register file inputs meet their 50 ps of hold without delay cells
-set memory_clock_lead 60
+# branch of their own, so that SRAM and register file inputs meet their 50 ps of hold without delay
+# cells. Leads of 50 to 115 ps left every SRAM input at least 27 ps of hold slack at FF in run 020p,
+# the register file with a lead of 10 ps as well, while each ps of lead cost nearly two of setup at SS.
+set memory_clock_lead 45
+# Pins more than this (ps) over the lead get delay buffers ahead of their own buffer, in rounds
+set memory_clock_trim 10
+set memory_clock_trim_rounds 8
 set memory_clock_pins {clk rclk wclk}
 # A BUFx4 drives the one small clock pin at the end of its short wire; two BUFx12f side by side at a
 # register file were the worst drop of run 014 (VSS 0.529% at memory_clock_buf_29)
@@ -19,6 +24,10 @@ set memory_clock_tolerance 10
 # output gate ran 363 um with five loads across the bank array, and its far end came 100 ps later than
 # the tree stage had estimated (347 ps of slew), which is most of that run's port skew.
 set clock_buffer_distance 70
+# Skew of the whole tree, in ps: unbounded, the tree builder spent 42 ps on timing (latency 498 to
+# 540 ps) while port registers may lie at most 45 ps from the mean (run 020p: 186 of 4,394 over, worst
+# 63 ps). Bounded to 40 it built 24 ps, and the trial route read -33.8 ps against -51.6 ps unbounded.
+set clock_max_skew 40
 # Slew that the tree and global route stages repair to, in ps, with scan_en and test_mode free: 40 ps
 # inside sign-off's limit, since the routed wires of the scan enable tree read up to 50 ps slower
 # than these stages' estimates (run 017p: 9 scan enable pins over 0.32 ns at SS, worst 0.370 ns)
