@@ -38,5 +38,10 @@ recenter_ports
 if {[info exists hold_mend_cells]} {
   source flow/hold_mend.tcl
 }
+
+# Route again the nets that markers name
+if {[info exists marker_mend_passes]} {
+  source flow/marker_mend.tcl
+}
 report_stage_timing 10_eco
 save_stage 10_eco

@@ -6,22 +6,50 @@
 # a small buffer where it has less, then routes the new wires and extracts again.
 set block [ord::get_db_block]
 for {set pass 1} {$pass <= $hold_mend_passes} {incr pass} {
+  # Where the end itself has too little setup room for a delay cell, the cell goes on the latest
+  # input pin along the short path that has the room: an output queue register's data input shares
+  # its D pin with the late ready input's select, but its leg from the slot register has setup to
+  # spare (run 020p: hold -8.8 ps left at 10 such ends, which no pass had mended). An output port's
+  # cell goes ahead of its port buffer, so that the port's net stays with its buffer.
   set ends {}
-  foreach path [find_timing_paths -path_delay min -corner fast -slack_max $hold_mend_margin \
+  set taken {}
+  set ends_missed 0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $hold_mend_margin \
       -group_path_count 5000 -endpoint_path_count 1] {
-    set pin [$path endpoint]
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set setup [get_property $pin slack_max]
-    foreach {room cell} $hold_mend_cells {
-      if {$setup > $room} {
-        lappend ends [get_full_name $pin] $cell
+    set end [$path_end endpoint]
+    incr ends_missed
+    set pins [[$path_end path] pins]
+    set chosen ""
+    foreach pin $pins {
+      if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {[get_property $inst is_macro] || [get_property $pin is_clock]} {
+        break
+      }
+      # Nets of ports stay with their port buffers, and nets under dont_touch are not split
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
+        continue
+      }
+      set setup [get_property $pin slack_max]
+      foreach {room cell} $hold_mend_cells {
+        if {$setup > $room} {
+          set chosen [list [get_full_name $pin] $cell]
+          break
+        }
+      }
+      if {$chosen ne ""} {
         break
       }
     }
+    if {$chosen ne "" && [lsearch -exact $taken [lindex $chosen 0]] < 0} {
+      lappend taken [lindex $chosen 0]
+      lappend ends {*}$chosen
+    }
   }
-  puts "report: hold mend pass $pass, [expr {[llength $ends] / 2}] ends under $hold_mend_margin ps at the fast corner"
+  puts "report: hold mend pass $pass, $ends_missed ends under $hold_mend_margin ps at the fast corner, [expr {[llength $ends] / 2}] delay cells"
   if {[llength $ends] == 0} {
     break
   }

@@ -20,6 +20,9 @@ set hold_mend_margin 5
 set hold_mend_passes 3
 set hold_mend_cells {150 HB1xp67_ASAP7_75t_R 40 BUFx2_ASAP7_75t_R}
 
+# Marker mending after hold mending: passes of new routes for the nets that markers name
+set marker_mend_passes 2
+
 # Fillers and decaps of every threshold voltage, since rows hold all three
 set filler_cells {}
 foreach vt {R L SL} {
