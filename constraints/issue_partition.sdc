@@ -44,9 +44,6 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # Each output sees about 30 um of M4 and M5 (0.19 fF/um) and one register input (0.6 fF) in the spine or the lanes.
 set_load 6.0 [all_outputs]
-# The operand row's data, op, warp and row bits run straight to the cluster's own ports at the die edge,
-# so they see the load that the cluster's constraints give its outputs.
-set_load 10.0 [get_ports {opnd_data* opnd_op* opnd_warp* opnd_row}]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

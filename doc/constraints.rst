@@ -77,13 +77,6 @@ partition   about 30 um to the spine slice or the lanes   6 fF
 top         about 50 um of channel wire in the chip       10 fF
 =========== ============================================ =======
 
-The partition's operand row outputs (``opnd_data``, ``opnd_op``,
-``opnd_warp``, ``opnd_row``) run straight to the top's own ports at the die
-edge, with no buffer in the spine, so the partition gives them the top's
-10 fF. With 6 fF the partition sized the driver of ``opnd_data[1337]`` for
-less than it sees, and the top read 0.3264 ns of slew at that pin of every
-partition, against the limit of 0.32 ns (run 020t).
-
 The partition's timing views are written from a copy of its SDC without the
 ``set_driving_cell`` lines, because the top's own cells drive the partition
 pins and a driver in the view would be counted twice.
