@@ -12,7 +12,11 @@ set_propagated_clock [all_clocks]
 if {[info exists ::env(ROUTE_TIME_LIMIT)]} {
   set route_time_limit $::env(ROUTE_TIME_LIMIT)
 }
-route_detailed $min_routing_layer $max_routing_layer $build_dir/reports/9_route_drc.rpt $route_time_limit
+set end_iter ""
+if {[info exists route_end_iter]} {
+  set end_iter $route_end_iter
+}
+route_detailed $min_routing_layer $max_routing_layer $build_dir/reports/9_route_drc.rpt $route_time_limit $end_iter
 
 save_stage 9_detail_route
 
