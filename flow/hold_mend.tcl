@@ -24,8 +24,7 @@ for {set pass 1} {$pass <= $hold_mend_passes} {incr pass} {
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
         continue
       }
-      set inst [get_cells -of_objects $pin]
-      if {[get_property $inst is_macro] || [get_property $pin is_clock]} {
+      if {[get_property $pin is_clock]} {
         break
       }
       # Nets of ports stay with their port buffers, and nets under dont_touch are not split
