@@ -24,11 +24,12 @@ for {set pass 1} {$pass <= $hold_mend_passes} {incr pass} {
       if {[$pin is_top_level_port] || [get_property $pin direction] ne "input"} {
         continue
       }
-      if {[get_property $pin is_clock]} {
+      # The walk ends at the start's clock pin, before the clock network
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {[get_property $pin is_clock] || ($net ne "NULL" && [$net getSigType] eq "CLOCK")} {
         break
       }
       # Nets of ports stay with their port buffers, and nets under dont_touch are not split
-      set net [[sta::sta_to_db_pin $pin] getNet]
       if {$net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] > 0} {
         continue
       }
