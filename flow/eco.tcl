@@ -34,6 +34,11 @@ eco_check_wiring
 extract_routed $platform/rcx_patterns.rules
 recenter_ports
 
+# Set output port buffers back from delay cells, ahead of hold mending
+if {[info exists port_buffer_cell]} {
+  source flow/port_buffers.tcl
+}
+
 # Mend the hold ends that the repair left
 if {[info exists hold_mend_cells]} {
   source flow/hold_mend.tcl

@@ -11,6 +11,12 @@ set eco_max_slew 300
 # Hold slack to aim for, in ps
 set eco_hold_margin $hold_margin
 
+# Hold mending after the repair, as in the partition: ends under this hold slack at FF, in ps, get
+# a delay cell (run 021t's ECO stage left mem_ret_data[12] 0.7 ps short at sign-off)
+set hold_mend_margin 5
+set hold_mend_passes 2
+set hold_mend_cells {150 HB1xp67_ASAP7_75t_R 40 BUFx2_ASAP7_75t_R}
+
 # Fillers and decaps of every threshold voltage, since rows hold all three
 set filler_cells {}
 foreach vt {R L SL} {

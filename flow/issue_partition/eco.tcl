@@ -20,6 +20,11 @@ set hold_mend_margin 5
 set hold_mend_passes 3
 set hold_mend_cells {150 HB1xp67_ASAP7_75t_R 40 BUFx2_ASAP7_75t_R}
 
+# Output port buffers that hold repair sized into delay cells get this buffer back (run 021p:
+# an HB2xp67 drove opnd_data[700] with 0.354 ns of slew), ahead of hold mending
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set port_delay_cells {HB* DLY*}
+
 # Marker mending after hold mending: passes of new routes for the nets that markers name
 set marker_mend_passes 2
 
