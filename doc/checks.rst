@@ -289,7 +289,8 @@ reference leaves out the scan outputs, and so does a copy of the netlist, in
 which the chain links through the partitions stay as the RTL stitches them.
 The proof holds ``scan_en`` and ``test_mode`` at 0. Only a proof passes: a
 difference or an unfinished search fails. CI routes both levels, each route
-bounded to 15 minutes, and proves both routed netlists.
+bounded to eight of the router's iterations (the partition's flow stops its
+own route there too), and proves both routed netlists.
 
 Bad inputs
 ----------

@@ -93,12 +93,20 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 020i  uncommitted   global route    -163.2 ps  -110031 ps -11.0 ps  8,280      none   not kept    101,655
 020p  55e8671       sign-off        -94.2 ps   -10730 ps  -8.9 ps   8,280      493    13,514 um2  102,105
 020t  5822c79       sign-off        -118.0 ps  -1471 ps   -9.3 ps   0          0      not kept    87,107
+021a  71ce351       detailed route  -60.9 ps   -14436 ps  +4.1 ps   8,280      682    not kept    101,655
+021b  uncommitted   clock tree      -4.6 ps    -24.1 ps   +5.2 ps   not run    none   not kept    101,223
+021c  uncommitted   detailed route  -51.6 ps   -12200 ps  -7.0 ps   6,284      330    not kept    102,530
+021d  uncommitted   detailed route  -33.8 ps   -5705 ps   +6.2 ps   6,169      433    not kept    103,425
+021e  uncommitted   ECO             -65.0 ps   -14176 ps  -8.8 ps   8,280      300    not kept    102,132
+021f  a24a616       detailed route  -173.0 ps  -46704 ps  -2.6 ps   not kept   lost   not kept    lost
+021g  uncommitted   ECO             -128.5 ps  not kept   not kept  not kept   0      not kept    87,074
+021h  uncommitted   ECO             -59.8 ps   -752 ps    -6.3 ps   1          0      not kept    89,879
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
 counts the six partitions. Run 017c is the top of commit ``50fb542`` on 016q's views, and 017r the partition of commit ``dd9e11c`` rebuilt
 from 017p's placement and 017s its ECO stage again, whose sign-off rows are ``signoff --only slack,electrical``; run 017p's area is cell area alone,
-and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Runs 020a to 020i are the placement trials of run 020 (020i the flow of ``5822c79`` on ``55e8671``, repeated as 020p), 020p's area is cell area alone and its DRC count the router's before the ECO stage, which left 14 markers. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
+and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Runs 021a to 021h are the trials of run 021 (021a CI's replay of ``71ce351``; 021b to 021d the partition's clock tree from 021a's placement, routes bounded to eight iterations; 021e the partition's ECO stage alone on 020p's route; 021f the first full build, stopped; 021g and 021h the top on 020p's views), their DRC counts the router's report after detailed routing (021e: the rule check after the ECO stage; 021f's build folder was overwritten, so its overflow, markers and cells are lost). Runs 020a to 020i are the placement trials of run 020 (020i the flow of ``5822c79`` on ``55e8671``, repeated as 020p), 020p's area is cell area alone and its DRC count the router's before the ECO stage, which left 14 markers. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
 
@@ -135,3 +143,5 @@ Records
 - ``017-row-end-keepouts-and-cluster-grid.rst``
 - ``018-bank-pairs-and-tap-edge.rst``
 - ``019-row-pairs-and-either-entry-drain.rst``
+- ``020-pair-rows-from-registers-and-routes-first.rst``
+- ``021-memory-lead-trim-and-marker-mend.rst``
