@@ -757,7 +757,8 @@ extra bench, and 25 of 30 (83.3%) and 15 of 20 by the bench of
 Run 020t's check caught 27 of 30 (90%) and 17 of 20 with the extra bench
 (one more proved equivalent, one set aside), and 25 of 30 (83.3%) and 17 of
 20 by the bench of ``design.json`` alone, one short of the bar over all
-modules.
+modules. Runs 021p and 021t, on the same RTL and bench, caught the same
+counts at both levels.
 
 .. list-table::
    :header-rows: 1

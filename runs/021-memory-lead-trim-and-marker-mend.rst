@@ -150,7 +150,7 @@ wires and routes.
 
 Built from ``55e8671`` with the flow of ``699cae1`` at eight threads in the
 build folder: placement and tree as 021d, global route -124.9 ps (overflow
-6,169 tracks), the eight-iteration detailed route -33.8 ps (TNS -5.7 ns,
+6,202 tracks), the eight-iteration detailed route -33.8 ps (TNS -5.7 ns,
 433 markers, hold -18.4 ps at FF; the CI gate's partition figures). The
 ECO stage's first repair round was kept and rounds 2 and 3 undone (they
 brought violations, at -7.2 ps by the repair's own extraction), 182 output
@@ -188,3 +188,47 @@ at the slow corner: setup -31.9 ps (``opnd3_ready`` into partition 3's
 operand queue output register ``out_data[472]``, where a BUFx2 that hold
 repair put at the D pin adds 36 ps), hold +19.5 ps; the fast corner, run by
 hand, passes (setup +163.3 ps, hold +5.7 ps).
+
+021t, the top
+-------------
+
+The top of ``699cae1`` rebuilt on 021p's views at six threads: detailed
+placement +73.8 ps, clock tree -41.7 ps, global route -146.7 ps without
+overflow, detailed route -102.1 ps with no marker, the ECO stage -22.5 ps
+and hold +6.1 ps (hold mending put two cells), 87,045 instances.
+Sign-off, whole, ``--record``, twelve jobs, started on 021p's report:
+``SIGNOFF OPEN``, 26 checks pass, in 1 hour 54 minutes (drc 5,475 s on 926
+windows; the timing audit done at 6,805 s)::
+
+   SIGNOFF OPEN angolar_isu (not signed off): 26 passed; open: slack, electrical, levels
+   fail setup/func/SS: -0.024187 ns (at least 0), opnd3_ready to u_partition3/opnd_ready; 38 of 39430 endpoints miss, by 0.3052 ns in all
+   fail port_buffers: 12774 ports meet logic with no buffer or pad between (as the floorplan intends)
+   fail levels: build/signoff-runs/issue_partition/report.json says FAIL
+   PASS  ir  drop/VDD 1.7226 %, drop/VSS 1.7593 % (at most 1.9)
+   PASS  mutants 90% and 85% with the extra bench; 83.3% and 85% by the design's bench alone
+   PASS  clocks 22 of 22, drc, lvs, routing, gatesim 24 of 24, coverage 99.6% / 99.6%, exceptions; hold +4.6 ps at FF; min_period 0.3 ps to spare
+
+A first top on 021p's first views (before the port buffer step), ``signoff
+--only slack,electrical``: setup -31.3 ps on the same inputs, hold -0.7 ps at
+FF on ``mem_ret_data[12]`` (which the top's hold mending now takes up), and
+slew 0.482 ns at ``opnd_data[700]`` of every partition, the HB2xp67 port
+buffer that 021p's port buffer step set back. The drop of both levels at
+1.25 times the workload (``make check-ir-margin``): 0.382% + 1.759% =
+2.141%, 2.676% scaled, under the 3% limit.
+
+Against run 018
+---------------
+
+=================================================== ============== ==============
+Figure                                              018p / 018t    021p / 021t
+=================================================== ============== ==============
+Partition setup at SS                               -27.1 ps       -20.5 ps
+Flat timing, slow corner                            -31.1 ps       -31.9 ps
+Partition clock pins at the top, short of the views 7.1 ps         met (0.3 ps over)
+Top slew                                            met            met
+=================================================== ============== ==============
+
+Three figures are better than 018's; flat timing is 0.8 ps worse, on an
+operand ready input into a partition's output register behind a hold buffer
+that hold repair put at the register's D pin. The partition's route passes
+routing and lvs, and its hold, slew and port skew are met.

@@ -95,12 +95,12 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 020t  5822c79       sign-off        -118.0 ps  -1471 ps   -9.3 ps   0          0      not kept    87,107
 021a  71ce351       detailed route  -60.9 ps   -14436 ps  +4.1 ps   8,280      682    not kept    101,655
 021b  uncommitted   clock tree      -4.6 ps    -24.1 ps   +5.2 ps   not run    none   not kept    101,223
-021c  uncommitted   detailed route  -51.6 ps   -12200 ps  -7.0 ps   6,284      330    not kept    102,530
-021d  uncommitted   detailed route  -33.8 ps   -5705 ps   +6.2 ps   6,169      433    not kept    103,425
+021c  uncommitted   detailed route  -51.6 ps   -12200 ps  -7.0 ps   6,253      330    not kept    102,530
+021d  uncommitted   detailed route  -33.8 ps   -5705 ps   +6.2 ps   6,202      433    not kept    103,425
 021e  uncommitted   ECO             -65.0 ps   -14176 ps  -8.8 ps   8,280      300    not kept    102,132
 021f  a24a616       detailed route  -173.0 ps  -46704 ps  -2.6 ps   not kept   lost   not kept    lost
 021g  uncommitted   ECO             -128.5 ps  not kept   not kept  not kept   0      not kept    87,074
-021h  uncommitted   ECO             -59.8 ps   -752 ps    -6.3 ps   1          0      not kept    89,879
+021h  uncommitted   ECO             -59.8 ps   -752 ps    -6.3 ps   0          0      not kept    89,879
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
