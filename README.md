@@ -58,7 +58,7 @@ runs are in `runs/runs.rst`; run 020's figures (the same RTL, the flow of
 | Idle power | at most 15% of the workload | 3.3% (cluster 11.7 mW idle, 355.5 mW in the workload, typical corner) | 021p, 021t | met |
 | Scan shift, reset from X, BIST and TAP | pass | pass on the netlists of both levels (16 partition chains, 17 top chains; BIST reports the stuck SRAMs) | 021p, 021t | met |
 | Equivalence of the routed netlists | equal | both levels equal to the RTL (the own check and sign-off's equivalence) | 021p, 021t | met |
-| CI gate on router markers and routed slack | fails unless listed | partition, routed as CI and the full build route it (eight iterations): 433 markers, setup -33.8 ps, hold -18.4 ps, before the ECO; top, built as CI builds it on the partition's placement views and replayed outside CI: 0 markers, -65.0 ps, -31.7 ps; each held open by its row | 021p; CI's flow replayed | open |
+| CI gate on router markers and routed slack | fails unless listed | partition, routed as CI and the full build route it (eight iterations): 433 markers, setup -33.8 ps, hold -18.4 ps, before the ECO; top, built as CI builds it on the partition's placement views: 0 markers, setup -79.7 ps, hold -20.7 ps (CI's own run on commit 247b468, which failed on the -67.0 ps row of an earlier replay); each held open by its row | 021p; CI on 247b468 | open |
 | SIGNOFF PASS, both levels | pass | not signed off: 021p `SIGNOFF FAIL` (25 pass; slack open; clocks failed only on its stale pending row), 021t `SIGNOFF OPEN` (26 pass; slack, electrical and levels open) | 021p, 021t | open |
 
 ## What is closed and what is open
