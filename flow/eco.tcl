@@ -15,6 +15,11 @@ set_max_transition $eco_max_slew [current_design]
 # Free the filler sites for new and resized cells
 remove_fillers
 
+# Bring the hardened blocks' clock pins together, ahead of the repair
+if {[info exists block_clock_trim]} {
+  source flow/block_clock.tcl
+}
+
 # Repair on extracted wires, routing each round again
 eco_repair_routed $eco_rounds $eco_hold_margin $platform/rcx_patterns.rules \
   $min_routing_layer $max_routing_layer $route_time_limit

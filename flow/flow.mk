@@ -111,7 +111,7 @@ $$($(1)_DIR)/9_detail_route.odb: $$($(1)_DIR)/stamps/detail_route
 	$$(call run_stage,$(1),detail_route)
 
 # Timing ECO on the routed database
-$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_detail_route.odb flow/eco.tcl flow/port_buffers.tcl flow/hold_mend.tcl flow/marker_mend.tcl flow/$(1)/eco.tcl $$(ECO_HOOK) $$(ROUTE_HOOK) $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
+$$($(1)_DIR)/stamps/eco: $$($(1)_DIR)/9_detail_route.odb flow/eco.tcl flow/port_buffers.tcl flow/block_clock.tcl flow/hold_mend.tcl flow/marker_mend.tcl flow/$(1)/eco.tcl $$(ECO_HOOK) $$(ROUTE_HOOK) $$($(1)_SETTINGS) $$($(1)_LATE) FORCE
 	$$(stamp)
 
 $$($(1)_DIR)/10_eco.odb: $$($(1)_DIR)/stamps/eco

@@ -4,6 +4,13 @@
 # one round took setup from -49.6 to -48.8 ps)
 set eco_rounds 3
 
+# Block clock pins more than this many ps ahead of the blocks' mean pin arrival have their leaf clock
+# buffer take the threshold voltage that brings them nearest the mean (flow/block_clock.tcl); one
+# step of threshold voltage moves a pin by about 7 ps at SS (run 021t: partition 3's leaf buffer,
+# BUFx12f, SL 407.9, L 412.0, R 419.1 ps)
+set block_clock_trim 2
+set block_clock_vts {R L SL}
+
 # Slew to repair to, in ps, 20 ps inside sign-off's limit: sign-off read 40 pins just over it at SS
 # where this stage read none (run 017pt: worst 0.332 ns)
 set eco_max_slew 300
