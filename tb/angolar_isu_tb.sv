@@ -400,6 +400,10 @@ module angolar_isu_tb;
   int wb_closed_run[6];
   int wb_closed_longest;
   logic [5:0] wb_ready_last;
+
+  // set while no op reads a bank, so that every bank queue drains a row each cycle
+  bit watch_wb_open;
+  longint wb_rows_open;
   logic [1535:0] opnd_data_last [6];
   logic [63:0] opnd_op_last [6];
   logic [2:0] opnd_warp_last [6];
@@ -498,6 +502,8 @@ module angolar_isu_tb;
     bist_expected = 0;
     upset_srams = '0;
     watch_round_robin = 0;
+    watch_wb_open = 0;
+    wb_rows_open = 0;
     requests_in_order = 0;
     status_lag = 0;
     status_lag_end_edge = 0;
@@ -661,7 +667,11 @@ module angolar_isu_tb;
         if (wb_valid[p] && wb_ready[p]) begin
           writeback_cycle[p][wb_warp[p]] = cycle;
           last_progress_cycle = cycle;
+          if (watch_wb_open) wb_rows_open++;
         end
+        if (watch_wb_open && wb_valid[p] && !wb_ready[p])
+          fail($sformatf("wb%0d_ready low with a row presented (warp %0d r%0d row %0d, bank %0d) while no op reads a bank",
+                         p, wb_warp[p], wb_reg[p], wb_row[p], (int'(wb_reg[p]) + int'(wb_row[p]) + int'(wb_warp[p])) % 4));
 
         // the writeback port closes for a bounded run of cycles while rows wait
         if (wb_valid[p] && !wb_ready[p] && rst_n_last && cycle > release_cycle + 12) begin
@@ -2167,6 +2177,32 @@ module angolar_isu_tb;
       $display("[%0d] disabled sources, src2_sel 3 and dst without dst_en wait on no write", cycle);
     endtask
 
+    // Writebacks one a cycle into banks that no op reads: every warp writes all 32
+    // registers with ops that have no sources, and the lanes return the rows in
+    // issue order. Row 1 of one warp's op and row 0 of the next warp's op share a
+    // bank, so each bank takes two rows in a row. A bank that is not read drains
+    // a write every cycle, so its two-row queue never fills and wb_ready stays high.
+    task writeback_stream();
+      for (int p = 0; p < 6; p++) begin
+        lane_ready[p] = 100;
+        lane_latency_min[p] = 40;
+        lane_latency_max[p] = 40;
+        lane_reorder[p] = 0;
+      end
+      park_all(8'h00);
+      wb_rows_open = 0;
+      watch_wb_open = 1;
+      init_registers(6'h3f, 8'hff, 32);
+      wait_quiet(5000);
+      watch_wb_open = 0;
+      if (wb_rows_open != 6 * 8 * 32 * 2)
+        fail($sformatf("bench error: %0d writebacks in the stream, expected %0d", wb_rows_open, 6 * 8 * 32 * 2));
+      $display("[%0d] %0d writebacks into unread banks, wb_ready high throughout", cycle, wb_rows_open);
+      read_back_registers(32);
+      wait_quiet(5000);
+      park_all(8'hff);
+    endtask
+
     // BUSY while the load of a lone unparked warp waits for its return, in every slot of every queue
     task busy_with_load();
       memory_latency_min = 300;
@@ -2219,6 +2255,7 @@ module angolar_isu_tb;
       starved_banks(1);
       starved_banks(3);
       same_pair_writes();
+      writeback_stream();
       park_all(8'hff);
       check_status();
     endtask
