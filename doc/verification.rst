@@ -113,7 +113,8 @@ The bench checks:
   never makes it wait for a write,
 * that a valid row or request holds while its ready is low,
 * that ``wb<p>_ready`` is low for at most seven cycles in a row while the
-  lanes present a row,
+  lanes present a row, and never low while they present one and no op reads
+  a bank,
 * ``ISSUED<p>`` and ``BUSY<p>`` whenever the traffic has drained, and
   ``BUSY<p>`` while a load waits for its return,
 * every register's reset value and read and write behaviour, BIST results,
@@ -306,13 +307,17 @@ Runs
        order, warps 2, 3, 5, 6 and 7 write one row each into bank 0, macro
        pair 1, while warp 4 reads that pair for three cycles a row
        (registers 0, 4 and 8), and then warps 2, 5, 6 and 7 write it while
-       warps 3 and 4 both read it for up to six cycles a row.
+       warps 3 and 4 both read it for up to six cycles a row. Then every warp
+       writes all 32 registers with ops that have no sources, and the lanes
+       return the rows in issue order after 40 cycles, so every bank takes
+       two rows in a row while no op reads it.
      - Read-after-write and write-after-write order, the op with unused
        fields issues before the writebacks return, ``BUSY<p>`` reads 0x180
        while each load waits, the write issues within 24 cycles of its
        writeback, a ninth load waits, and the freed credit arrives at most
        3 cycles after the pop. ``wb<p>_ready`` low for at most seven
-       cycles in a row during the burst. With the probes, every queued write reaches
+       cycles in a row during the burst, and high in every cycle of the
+       stream into unread banks. With the probes, every queued write reaches
        its bank by its eighth cycle in the queue in all four banks.
      - Issue, writeback age limit, credits
    * - ``credits``
@@ -437,7 +442,11 @@ set.
 The Writeback section states that ``wb<p>_ready`` is low for at most seven
 cycles in a row while the lanes present a row, and the bench checks that
 bound and prints the longest run that it sees. It does not bound how often
-``wb<p>_ready`` falls.
+``wb<p>_ready`` falls while banks are read. A bank that is not read drains a
+write in every cycle, and the port moves at most one row a cycle into the
+banks, so no queue fills and ``wb<p>_ready`` must stay high. The stream into
+unread banks at the end of ``hazards`` checks this with ops that read no
+register.
 
 Measuring the issue rate
 ------------------------
@@ -513,7 +522,9 @@ probes built in. All 24 runs pass, in about 40 seconds together in Verilator aft
      -
    * - ``hazards``
      - pass
-     - A queued bank write waited at most 7 cycles, in the writes into one
+     - ``wb<p>_ready`` stayed high for all 3,072 rows of the stream into
+       unread banks. A queued bank write waited at most 7 cycles, in the
+       writes into one
        macro pair (the limit is 8)
    * - ``credits``
      - pass
@@ -814,6 +825,53 @@ counts at both levels.
        (survivor 14)
      - As survivor 12 of the partition: that bit only picks the pair that an
        urgent write blocks.
+   * - top
+     - ``isu_bank``: ``held[0]`` stuck at 0 in ``held[i] && waited !=
+       AGE_LIMIT`` in partition 1, bank 1 (survivor 92, control)
+     - As survivor 108 of the partition: entry 0 never ages.
+   * - top
+     - ``isu_operand``: bit 1 of operand 2's bank stuck at 1 in the index of
+       ``write_urgent`` in partition 1 (survivor 108, control)
+     - Operand 2 then takes its block from bank 2 or 3 while it reads bank 0
+       or 1. That matters only while another bank holds an urgent write
+       (below).
+
+Top-level survivor 107 of the same draw (control), the condition of
+``write_ptr <= ~next_held`` inverted in bank 0 of partition 0, is now caught.
+With it the queue loads both entries with each write and takes the next one
+only once it is empty, so it is one row deep. The stream into unread banks at
+the end of ``hazards`` then sees ``wb0_ready`` fall, which the other runs,
+where the banks are read or the writebacks spread over the banks, did not.
+
+The urgent write of the Write queues section never meets a read that it must
+hold back, so no input that the interface document allows can show the
+survivors that only change that block (92, 108 and 12 of the partition, 14,
+92 and 108 of the top). The reason is as follows:
+
+* A row reads the same macro pair in every bank, and the two rows of an op
+  read opposite pairs. A pair of one bank is therefore read in consecutive
+  cycles by at most two rows, row 1 of one op and row 0 of the next, for at
+  most 3 + 3 cycles.
+* Row 1 of an op reads its registers one bank above row 0. If row 0 read the
+  bank k times, row 1 takes at least k cycles without reading that pair.
+* A queued write waits only while its pair is read or while the one older
+  entry of its queue drains. The writeback port moves at most one row a
+  cycle, so the younger entry is at least one cycle behind the older one.
+* The older entry can take a gap of one cycle only, since the younger drains
+  in the second. That needs k = 1, so the reads around the gap last at most
+  3 + 1 and 3 cycles, and the younger entry, which arrived in the second cycle
+  at the earliest, waits at most 3 + 1 + 3 = 7 cycles. An entry that arrives
+  in the cycle that the older one takes waits for that cycle and a run of six
+  reads, 7 cycles again.
+
+Every queued write is thus written by its eighth cycle without the block. A
+write reaches its eighth cycle only after a row 0 that read all three of its
+sources in the write's bank, so the row that the scheduler holds in that
+cycle is the matching row 1, which reads none of them there, and no other
+bank is urgent. The probes agree: no queued write waited more than 7 cycles
+in any run. By hand, with the pair bit of operand 0 inverted in partition 0
+(survivor 12), the twelve runs of the partition's bench and ``bist_upset``
+all passed with the probes.
 
 Each of these checks was seen to fail once on a design or bench changed
 outside the tree:
@@ -895,6 +953,10 @@ outside the tree:
        ``bist_upset``)
      - SRAM 16 in BIST, access 1 is a write of word 0 with data 1, expected
        data 0
+   * - Mutant by hand: the condition of ``write_ptr <= ~next_held`` inverted
+       in bank 0 of partition 0 (``hazards``, stream into unread banks)
+     - ``wb0_ready`` low with a row presented (warp 3 r0 row 0, bank 3)
+       while no op reads a bank
    * - Mutant by hand: reset term of an ``isu_operand`` entry gate's enable
        stuck at 0 (every run)
      - clock gate ``u_partition0.u_operand.g_entry[0].u_entry_gate.u_icg``
