@@ -30,7 +30,13 @@ timed on the partition's extracted wires. The views step also writes
 ``issue_partition_clock.tcl``, the mean clock tree delay of the partition's
 registers at the slow corner, and the top's clock tree stage delays the
 spine's registers until their mean arrival meets that of the partitions'
-registers.
+registers. The partitions' port budgets also count from that mean, so a
+partition whose clock pin comes early loses the difference on its input
+paths. The top's ECO stage therefore gives the leaf clock buffer of each
+partition pin more than 2 ps ahead of the six pins' mean the threshold
+voltage that brings the pin nearest the mean. Each views step writes one
+corner in a session of its own, because a session with several corners
+would give the fast view the slow delays.
 
 Placement
 ---------

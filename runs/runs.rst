@@ -101,12 +101,16 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 021f  a24a616       detailed route  -173.0 ps  -46704 ps  -2.6 ps   not kept   lost   not kept    lost
 021g  uncommitted   ECO             -128.5 ps  not kept   not kept  not kept   0      not kept    87,074
 021h  uncommitted   ECO             -59.8 ps   -752 ps    -6.3 ps   0          0      not kept    89,879
+021p  699cae1       sign-off        -20.5 ps   -2612 ps   +3.1 ps   6,202      433    13,756 um2  104,624
+021t  699cae1       sign-off        -24.2 ps   -305 ps    +4.6 ps   0          0      not kept    87,045
+022p  699cae1       sign-off        -20.5 ps   -2612 ps   +3.1 ps   6,202      433    13,756 um2  104,624
+022t  a367760       sign-off        -23.3 ps   -343 ps    +7.6 ps   0          0      not kept    86,919
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
 counts the six partitions. Run 017c is the top of commit ``50fb542`` on 016q's views, and 017r the partition of commit ``dd9e11c`` rebuilt
 from 017p's placement and 017s its ECO stage again, whose sign-off rows are ``signoff --only slack,electrical``; run 017p's area is cell area alone,
-and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Runs 021a to 021h are the trials of run 021 (021a CI's replay of ``71ce351``; 021b to 021d the partition's clock tree from 021a's placement, routes bounded to eight iterations; 021e the partition's ECO stage alone on 020p's route; 021f the first full build, stopped; 021g and 021h the top on 020p's views), their DRC counts the router's report after detailed routing (021e: the rule check after the ECO stage; 021f's build folder was overwritten, so its overflow, markers and cells are lost). Runs 020a to 020i are the placement trials of run 020 (020i the flow of ``5822c79`` on ``55e8671``, repeated as 020p), 020p's area is cell area alone and its DRC count the router's before the ECO stage, which left 14 markers. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
+and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Runs 021a to 021h are the trials of run 021 (021a CI's replay of ``71ce351``; 021b to 021d the partition's clock tree from 021a's placement, routes bounded to eight iterations; 021e the partition's ECO stage alone on 020p's route; 021f the first full build, stopped; 021g and 021h the top on 020p's views), their DRC counts the router's report after detailed routing (021e: the rule check after the ECO stage; 021f's build folder was overwritten, so its overflow, markers and cells are lost). Runs 020a to 020i are the placement trials of run 020 (020i the flow of ``5822c79`` on ``55e8671``, repeated as 020p), 020p's area is cell area alone and its DRC count the router's before the ECO stage, which left 14 markers. Run 022p is 021p's layout signed off again with the pending list of run 022, and 022t the top's ECO stage run again on 021t's detailed route; the DRC count of 021p and 022p is the router's before the ECO stage. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
 
@@ -145,3 +149,4 @@ Records
 - ``019-row-pairs-and-either-entry-drain.rst``
 - ``020-pair-rows-from-registers-and-routes-first.rst``
 - ``021-memory-lead-trim-and-marker-mend.rst``
+- ``022-partition-clock-leaf-trim.rst``
