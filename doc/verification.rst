@@ -120,6 +120,11 @@ The bench checks:
 * every register's reset value and read and write behaviour, BIST results,
   IDCODE and the TAP's register lengths,
 * that AXI outputs change only on ``clk_axi`` edges,
+* that ``awready`` and ``wready`` are equal, high only in the AXI cycle after
+  an edge that saw ``awvalid`` and ``wvalid`` high with the readies low and
+  no write answer waiting, and high after every such edge from 24 cycles
+  after a release, as "Registers, memory BIST and TAP", AXI handshake,
+  states; and that the address and the data of a write transfer on one edge,
 * that the outputs listed in the interface document under Resets are low,
   and that no transfer is accepted, from the eighth rising edge of ``clk``
   at which ``rst_n`` is low until the release (edges 0 to 6 are not
@@ -261,7 +266,9 @@ Runs
      - Register accesses after releases at both ``axi_phase`` alignments.
      - Reset values, read and write, byte offsets, strobes, read-only
        registers, SLVERR, a read and a write of one register accepted in one
-       cycle, ``bready`` and ``rready`` back-pressure.
+       cycle, writes whose address and data valids rise 1 to 3 AXI cycles
+       apart (either first), a write while a read answer waits for
+       ``rready``, ``bready`` and ``rready`` back-pressure.
      - Registers, R7
    * - ``bist``
      - BIST through AXI (with a second start while it runs), through the
@@ -957,6 +964,26 @@ outside the tree:
        in bank 0 of partition 0 (``hazards``, stream into unread banks)
      - ``wb0_ready`` low with a row presented (warp 3 r0 row 0, bank 3)
        while no op reads a bank
+   * - Mutant by hand: ``s_axi_awvalid && s_axi_wvalid`` made
+       ``s_axi_awvalid || s_axi_wvalid`` in the write ready of
+       ``isu_axi_regs`` (``axi``, and every run that writes a register)
+     - write readies high after an AXI edge that did not see ``awvalid`` and
+       ``wvalid`` high (``axi`` cycle 240, the readies' second cycle after a
+       write); with ``+keep_going``, the first write whose data leads its
+       address by 3 AXI cycles: the address (``awvalid`` 0 ``awready`` 1) and
+       the data (``wvalid`` 1 ``wready`` 1) of a write transferred on
+       different edges
+   * - Mutant by hand: ``&& !s_axi_arvalid`` added to the write ready of
+       ``isu_axi_regs`` (``axi``)
+     - write readies low after an AXI edge that saw ``awvalid`` and
+       ``wvalid`` high with the readies low and no write answer waiting
+       (cycle 448, a write posted with a read)
+   * - Mutant by hand: ``&& !s_axi_rvalid`` added to the write ready of
+       ``isu_axi_regs`` (``axi``, the write while a read answer waits)
+     - the same failure in cycle 984; without that step every run passes
+   * - The bench's AXI master holding the data valid one AXI cycle longer
+       than the skew asks for (``axi``)
+     - bench error, ``wvalid`` rose 4 cycles after ``awvalid``, not 2
    * - Mutant by hand: reset term of an ``isu_operand`` entry gate's enable
        stuck at 0 (every run)
      - clock gate ``u_partition0.u_operand.g_entry[0].u_entry_gate.u_icg``
@@ -981,6 +1008,10 @@ Not tested
   sources only the 34-cycle bound is checked.
 * The ports in the first seven cycles of a reset, which the interface
   document leaves undefined.
+* That the write readies rise after an edge that saw both write valids, in
+  the first 24 cycles after a release, while the spine's AXI registers may
+  still be in reset. That they rise only after such an edge is checked from
+  the release on.
 * The exact cycle in which BIST evaluates a start. The idle window is
   checked at 8 cycles after the park write (refused) and 24 cycles after
   its answer (accepted), not at the 16-cycle edge itself.

@@ -414,6 +414,8 @@ module angolar_isu_tb;
   logic [39:0] axi_out_last;
   logic axi_phase_last;
   logic rst_n_last;
+  bit write_seen_last;
+  bit write_edge_live_last;
   logic op_ready_last;
 
   // with +keep_going a run reports every failure and still ends in BENCH FAIL
@@ -746,6 +748,24 @@ module angolar_isu_tb;
     // AXI outputs move only on the AXI clock, apart from the asynchronous reset
     if (checks_live && rst_n && rst_n_last && axi_outputs() !== axi_out_last && !axi_phase_last)
       fail("an AXI output changed on a clk edge that was not a clk_axi edge");
+
+    // Write readies as the slave's handshake states them: awready and wready
+    // together, high for the one AXI cycle after an edge that saw awvalid and
+    // wvalid high with the readies low and no write answer waiting. Rising is
+    // required only from 24 cycles after the release, once the spine's AXI
+    // registers are out of reset.
+    if (axi_phase) begin
+      if (checks_live && rst_n && write_edge_live_last) begin
+        if (s_axi_awready !== s_axi_wready)
+          fail($sformatf("awready %b and wready %b differ", s_axi_awready, s_axi_wready));
+        if (s_axi_awready && !write_seen_last)
+          fail("write readies high after an AXI edge that did not see awvalid and wvalid high with the readies low and no write answer waiting");
+        if (!s_axi_awready && write_seen_last && cycle > release_cycle + 24)
+          fail("write readies low after an AXI edge that saw awvalid and wvalid high with the readies low and no write answer waiting");
+      end
+      write_seen_last = s_axi_awvalid && s_axi_wvalid && !s_axi_awready && !s_axi_bvalid;
+      write_edge_live_last = checks_live && rst_n;
+    end
 
     // global watchdog
     if (cycle > cycle_limit) fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
@@ -1562,6 +1582,40 @@ module angolar_isu_tb;
         check_known(ADDR_KIND + 12'd12);
       end
       if (!same_cycle) fail("a read and a write were never accepted in the same cycle");
+
+      // the address and the data valids apart by 1 to 3 AXI cycles, either one first:
+      // the slave waits for both, takes them on one edge and answers once
+      for (int skew = -3; skew <= 3; skew++) begin
+        if (skew == 0) continue;
+        axi.write_skew = skew;
+        for (int p = 0; p < 6; p += 5) begin
+          axi_write(ADDR_KIND + 12'(4 * p), $urandom, 4'b0001, RESP_OKAY);
+          check_known(ADDR_KIND + 12'(4 * p));
+          axi_write(ADDR_PARK + 12'(4 * p), $urandom, 4'b0001, RESP_OKAY);
+          check_known(ADDR_PARK + 12'(4 * p));
+        end
+        axi_write(12'h200, $urandom, 4'b1111, RESP_SLVERR);
+        if (axi.data_valid_cycle - axi.address_valid_cycle != 2 * skew)
+          fail($sformatf("bench error: wvalid rose %0d cycles after awvalid, not %0d",
+                         axi.data_valid_cycle - axi.address_valid_cycle, 2 * skew));
+      end
+      axi.write_skew = 0;
+      $display("[%0d] writes with the address and the data valids 1 to 3 AXI cycles apart accepted together", cycle);
+
+      // a write taken and answered while a read answer waits for rready
+      axi.hold_rready = 1;
+      old_value = {24'd0, registers.park[2]};
+      axi.post_read(ADDR_PARK + 12'd8);
+      while (!s_axi_rvalid) cycles(1);
+      axi_write(ADDR_PARK + 12'd8, ~old_value, 4'b0001, RESP_OKAY);
+      if (!s_axi_rvalid) fail("the read answer did not wait for rready");
+      axi.hold_rready = 0;
+      axi.wait_read(data, read_response);
+      if (read_response !== RESP_OKAY || data !== old_value)
+        fail($sformatf("read of PARK2 beside a later write gave %08h response %0d, expected %08h", data,
+                       read_response, old_value));
+      check_known(ADDR_PARK + 12'd8);
+      $display("[%0d] a write accepted and answered while a read answer waited", cycle);
       if (!full) return;
 
       // read-only registers ignore writes

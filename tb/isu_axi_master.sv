@@ -26,6 +26,13 @@ module isu_axi_master (
   input int ready_percent
 );
 
+  // AXI cycles by which a write's data valid trails its address valid;
+  // negative when the data leads
+  int write_skew;
+
+  // hold rready low, so that a read answer waits
+  bit hold_rready;
+
   longint cycle;
 
   // write state
@@ -43,6 +50,10 @@ module isu_axi_master (
   longint write_answer_cycle;
   bit response_waiting;
   logic [1:0] response_held;
+  int address_hold;
+  int data_hold;
+  longint address_valid_cycle;
+  longint data_valid_cycle;
 
   // read state
   bit read_request;
@@ -62,6 +73,10 @@ module isu_axi_master (
 
   initial begin
     cycle = 0;
+    write_skew = 0;
+    hold_rready = 0;
+    address_hold = 0;
+    data_hold = 0;
     write_request = 0;
     write_active = 0;
     read_request = 0;
@@ -141,7 +156,10 @@ module isu_axi_master (
       data_waiting = s_axi_rvalid && !s_axi_rready;
       data_held = {s_axi_rresp, s_axi_rdata};
 
-      // address and data transfers
+      // address and data transfers, on one edge as the slave's handshake states
+      if (rst_n && (s_axi_awvalid && s_axi_awready) != (s_axi_wvalid && s_axi_wready))
+        fail($sformatf("the address (awvalid %b awready %b) and the data (wvalid %b wready %b) of a write transferred on different edges",
+                       s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready));
       if (s_axi_awvalid && s_axi_awready && rst_n) begin
         address_sent = 1;
         write_accept_cycle = cycle;
@@ -152,12 +170,18 @@ module isu_axi_master (
         read_accept_cycle = cycle;
       end
 
+      // count down the skew of a write's two valids
+      if (address_hold > 0) address_hold--;
+      if (data_hold > 0) data_hold--;
+
       // start queued transfers
       if (write_request && !write_active) begin
         write_request = 0;
         write_active = 1;
         address_sent = 0;
         data_sent = 0;
+        address_hold = write_skew < 0 ? -write_skew : 0;
+        data_hold = write_skew > 0 ? write_skew : 0;
       end
       if (read_request && !read_active) begin
         read_request = 0;
@@ -165,11 +189,13 @@ module isu_axi_master (
         read_sent = 0;
       end
 
-      awvalid_next = write_active && !address_sent;
-      wvalid_next = write_active && !data_sent;
+      awvalid_next = write_active && !address_sent && address_hold == 0;
+      wvalid_next = write_active && !data_sent && data_hold == 0;
+      if (awvalid_next && !s_axi_awvalid) address_valid_cycle = cycle;
+      if (wvalid_next && !s_axi_wvalid) data_valid_cycle = cycle;
       bready_next = write_active && (ready_percent >= 100 || int'($urandom_range(99, 0)) < ready_percent);
       arvalid_next = read_active && !read_sent;
-      rready_next = read_active && (ready_percent >= 100 || int'($urandom_range(99, 0)) < ready_percent);
+      rready_next = read_active && !hold_rready && (ready_percent >= 100 || int'($urandom_range(99, 0)) < ready_percent);
     end
   end
 
