@@ -44,9 +44,9 @@ record (`runs/021-memory-lead-trim-and-marker-mend.rst`).
 | Target | Goal | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL and gate netlists); the mix with pop rows that read two registers and write one (`workload_pop_rows`, RTL only): 1.0000 with random lane latency; 0.9995 with every register of a warp in one macro pair under the former bank map (`+regs=pair`); 0.9993 with every row reading bank 0 (`+regs=bank`); with every write's row in bank 0 in one macro pair (`+regs=onepair`) 0.9998, 0.9998 and 0.9982 at lane latencies of 1 to 16, 24 and 40 cycles out of order | 021p; `make bench` | met for the bench's allocations |
-| Testbench | all pass | partition 15 items, top 16 items of the bench check pass on the RTL, and the gate simulation of the synthesized and final netlists (24 of 24 at the partition, 24 of 24 at the top); `make bench` passes its 27 runs and `make bench-powerup` 1,500 of 1,500 power-up states (run 020, same RTL) | 022p, 022t | met |
+| Testbench | all pass | partition 15 items, top 16 items of the bench check pass on the RTL with the bench of commit `602dbbb` (`signoff --only lock,design,bench,coverage,mutants` at each level), and the gate simulation of the synthesized and final netlists with the bench before it (24 of 24 at the partition, 24 of 24 at the top); `make bench` passes its 27 runs and `make bench-powerup` 1,500 of 1,500 power-up states with the bench of `602dbbb` | 022p, 022t; bench of `602dbbb` | met |
 | Coverage, lines and branches | 90% | partition 99.2% / 99.0%, top 99.6% / 99.6%, by the design's bench alone | 022p, 022t | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition: 28 of 30 (93.3%) and 17 of 20 (85%) with the extra bench, 25 of 30 and 15 of 20 by the design's bench alone (022p); top: 27 of 30 (90%) and 18 of 20 (90%) with the extra bench, 25 of 30 and 18 of 20 by the design's bench alone (`signoff --only mutants` on the bench of commit `8aba679`, whose `hazards` run catches survivor 107; 022t's whole run, before it, 17 of 20) | 022p, top mutants run | met with the extra bench; open at a release (each level one short of the first bar by the design's bench alone) |
+| Mutants | 26 of 30, 14 of 20 in control | partition: 28 of 30 (93.3%) and 17 of 20 (85%) with the extra bench, 25 of 30 and 15 of 20 by the design's bench alone; top: 27 of 30 (90%) and 18 of 20 (90%) with the extra bench, 25 of 30 and 18 of 20 by the design's bench alone (`signoff --only lock,design,bench,coverage,mutants` at each level on the bench of commit `602dbbb`; the same counts as 022p and as the top's mutants run on the bench of `8aba679`, whose `hazards` run catches survivor 107; 022t's whole run, before it, 17 of 20) | bench of `602dbbb` | met with the extra bench; open at a release (each level one short of the first bar by the design's bench alone) |
 | Partition cells at synthesis | about 49,000 | 57,714 logic cells | 022p | recorded, over the estimate |
 | SLVT share | at most 35% | 23.8% partition, 16.0% top (final layouts) | 021p, 022t | met |
 | Partition start utilization | 62% | 62.26%, outline 205.632 x 285.120 um; 70.02% final | 022p | met |
@@ -138,7 +138,11 @@ Open, each with its row in `signoff/pending`:
   urgent, so the urgent-write block is exercised only by reasoning; the
   probes take a write into an empty queue's bank as BIST's and do not check
   it. `wb_ready` may stay low for up to seven cycles in a row, which the
-  interface document states.
+  interface document states. The AXI write handshake checks and the `axi`
+  run's skewed writes (commit `602dbbb`) have run on the RTL only, not yet
+  in the gate simulation of the netlists, whose last runs (022p, 022t) used
+  the bench before them; and the write readies are not required to rise in
+  the first 24 cycles after a release, only forbidden to rise unasked.
 - `flow/route_mend.tcl` is no stage of the flow: it routes again the nets
   that a sign-off routing report names, and ran by hand on run 020p's ECO
   database at commit `84e9e99`. The layouts of runs 021 and 022 do not need it (the
