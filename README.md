@@ -44,7 +44,7 @@ record (`runs/021-memory-lead-trim-and-marker-mend.rst`).
 | Target | Goal | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL and gate netlists); the mix with pop rows that read two registers and write one (`workload_pop_rows`, RTL only): 1.0000 with random lane latency; 0.9995 with every register of a warp in one macro pair under the former bank map (`+regs=pair`); 0.9993 with every row reading bank 0 (`+regs=bank`); with every write's row in bank 0 in one macro pair (`+regs=onepair`) 0.9998, 0.9998 and 0.9982 at lane latencies of 1 to 16, 24 and 40 cycles out of order | 021p; `make bench` | met for the bench's allocations |
-| Testbench | all pass | partition 15 items, top 16 items of the bench check pass on the RTL with the bench of commit `602dbbb` (`signoff --only lock,design,bench,coverage,mutants` at each level), and the gate simulation of the synthesized and final netlists with the bench before it (24 of 24 at the partition, 24 of 24 at the top); `make bench` passes its 27 runs and `make bench-powerup` 1,500 of 1,500 power-up states with the bench of `602dbbb` | 022p, 022t; bench of `602dbbb` | met |
+| Testbench | all pass | partition 15 items, top 16 items of the bench check pass on the RTL with the bench of commit `602dbbb` (`signoff --only lock,design,bench,coverage,mutants` at each level), and the gate simulation of the synthesized and final netlists (`signoff --only gatesim`, 24 of 24 at the partition, 24 of 24 at the top, on a rebuild of commit `4734b80` whose layouts equal those of 021p and 022t); `make bench` passes its 27 runs and `make bench-powerup` 1,500 of 1,500 power-up states with the bench of `602dbbb` | 022p, 022t; bench of `602dbbb` | met |
 | Coverage, lines and branches | 90% | partition 99.2% / 99.0%, top 99.6% / 99.6%, by the design's bench alone | 022p, 022t | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition: 28 of 30 (93.3%) and 17 of 20 (85%) with the extra bench, 25 of 30 and 15 of 20 by the design's bench alone; top: 27 of 30 (90%) and 18 of 20 (90%) with the extra bench, 25 of 30 and 18 of 20 by the design's bench alone (`signoff --only lock,design,bench,coverage,mutants` at each level on the bench of commit `602dbbb`; the same counts as 022p and as the top's mutants run on the bench of `8aba679`, whose `hazards` run catches survivor 107; 022t's whole run, before it, 17 of 20) | bench of `602dbbb` | met with the extra bench; open at a release (each level one short of the first bar by the design's bench alone) |
 | Partition cells at synthesis | about 49,000 | 57,714 logic cells | 022p | recorded, over the estimate |
@@ -64,7 +64,7 @@ record (`runs/021-memory-lead-trim-and-marker-mend.rst`).
 | Idle power | at most 15% of the workload | 3.3% (cluster 11.7 mW idle, 355.5 mW in the workload, typical corner) | 021p, 022t | met |
 | Scan shift, reset from X, BIST and TAP | pass | pass on the netlists of both levels (16 partition chains, 17 top chains; BIST reports the stuck SRAMs) | 021p, 022t | met |
 | Equivalence of the routed netlists | equal | both levels equal to the RTL (the own check and sign-off's equivalence) | 021p, 022t | met |
-| CI gate on router markers and routed slack | fails unless listed | partition, routed as CI and the full build route it (eight iterations): 433 markers, setup -33.8 ps, hold -18.4 ps, before the ECO; top, built as CI builds it on the partition's placement views: 0 markers, setup -79.7 ps, hold -20.7 ps (CI's own run on commit 247b468, which failed on the -67.0 ps row of an earlier replay); each held open by its row | 021p; CI on 247b468, and a clean clone of 39fd1de through `.ci/run` (passed, the same figures) | open |
+| CI gate on router markers and routed slack | fails unless listed | partition, routed as CI and the full build route it (eight iterations): 433 markers, setup -33.8 ps, hold -18.4 ps, before the ECO; top, built as CI builds it on the partition's placement views: 0 markers, setup -79.7 ps, hold -20.7 ps (CI's own run on commit 247b468, which failed on the -67.0 ps row of an earlier replay); each held open by its row | 021p; CI on 247b468, and clean clones of 39fd1de and 4734b80 through `.ci/run` (passed, the same figures) | open |
 | SIGNOFF PASS, both levels | pass | not signed off: 022p `SIGNOFF OPEN` (26 pass; slack open), 022t `SIGNOFF OPEN` (26 pass; slack, electrical and levels open) | 022p, 022t | open |
 
 ## What is closed and what is open
@@ -138,11 +138,17 @@ Open, each with its row in `signoff/pending`:
   urgent, so the urgent-write block is exercised only by reasoning; the
   probes take a write into an empty queue's bank as BIST's and do not check
   it. `wb_ready` may stay low for up to seven cycles in a row, which the
-  interface document states. The AXI write handshake checks and the `axi`
-  run's skewed writes (commit `602dbbb`) have run on the RTL only, not yet
-  in the gate simulation of the netlists, whose last runs (022p, 022t) used
-  the bench before them; and the write readies are not required to rise in
-  the first 24 cycles after a release, only forbidden to rise unasked.
+  interface document states. The write readies are not required to rise
+  in the first 24 cycles after a release, only forbidden to rise unasked.
+- Rebuild: commit `4734b80` built from an empty build folder, the partition
+  at eight threads and then the top at six, gave 021p's ECO stage exactly
+  (-22.5 ps, hold +5.7 ps, 104,624 instances) and 022t's (-21.8 ps, hold
+  +6.3 ps, 86,919 instances, partition 3's pin trimmed from 412.0 to
+  419.0 ps). The top takes the partition's views from whatever stage the
+  partition has reached when the top's make starts: a first top of that
+  rebuild, started while the partition's final stage was still writing its
+  views, synthesized on other views and read -39.0 ps at its ECO stage.
+  `make signoff` builds the levels one after the other.
 - `flow/route_mend.tcl` is no stage of the flow: it routes again the nets
   that a sign-off routing report names, and ran by hand on run 020p's ECO
   database at commit `84e9e99`. The layouts of runs 021 and 022 do not need it (the
@@ -157,9 +163,9 @@ You need the installed `signoff` command, and the team's tools listed in
   levels, routes them with each route bounded to eight of the router's
   iterations (which ends at the same layout on any machine at CI's eight
   threads; the partition's flow bounds its own route there too), proves both
-  routed netlists equal to the RTL (45 minutes through `.ci/run` at eight
-  threads, from a clean clone at commit `39fd1de` with an empty HOME; the
-  top's ECO stage changed after it, which CI does not run), runs `make bench` and
+  routed netlists equal to the RTL (38 minutes through `.ci/run` at eight
+  threads, from a clean clone at commit `4734b80` with an empty HOME, with
+  the figures of CI's own run), runs `make bench` and
   `make bench-powerup`, and then gates each routed level (`make check-routed`). The gate
   counts the markers in the router's report and times the extracted route at
   the slow and fast corners. A level fails on any marker and on any negative
