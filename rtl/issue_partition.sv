@@ -135,7 +135,12 @@ module issue_partition #(
   logic [2:0] wb_head_warp;
   logic [4:0] wb_head_reg;
   logic wb_head_row;
+  logic [3:0] wb_head_bank;
+  logic wb_head_pair;
   logic wb_pop;
+  logic [3:0] wb_wanted;
+  logic [3:0] bank_room;
+  logic [3:0] bank_empty;
   logic wb_pending;
 
   logic fill;
@@ -327,7 +332,12 @@ module issue_partition #(
     .wb_warp(wb_head_warp),
     .wb_reg(wb_head_reg),
     .wb_row(wb_head_row),
+    .wb_bank(wb_head_bank),
+    .wb_pair(wb_head_pair),
     .wb_pop(wb_pop),
+    .room(bank_room),
+    .empty(bank_empty),
+    .wb_wanted(wb_wanted),
     .drain(drain),
     .drain_warp(drain_warp),
     .drain_reg(drain_reg),
@@ -358,7 +368,12 @@ module issue_partition #(
     .head_warp(wb_head_warp),
     .head_reg(wb_head_reg),
     .head_row(wb_head_row),
+    .head_bank(wb_head_bank),
+    .head_pair(wb_head_pair),
     .head_pop(wb_pop),
+    .bank_room(bank_room),
+    .bank_empty(bank_empty),
+    .bank_wanted(wb_wanted),
     .pending(wb_pending)
   );
 

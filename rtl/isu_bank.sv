@@ -14,11 +14,13 @@ module isu_bank #(
 
   // write queue
   output logic room,
+  input logic writeback_waits,
   input logic enqueue,
   input logic [ROW_BITS-1:0] enqueue_data,
   input logic [2:0] enqueue_warp,
   input logic [4:0] enqueue_reg,
   input logic enqueue_row,
+  input logic enqueue_pair,
   output logic write_urgent,
   output logic write_pair,
   output logic drain,
@@ -64,7 +66,6 @@ module isu_bank #(
   // The scoreboard holds a register until its rows are written, so the two
   // entries never hold the same bank row and may drain in either order.
   for (genvar i = 0; i < 2; i++) begin : g_pair_of
-    assign entry_pair[i] = isu_pkg::bank_row(entry_tag[i][8:6], entry_tag[i][5:1], entry_tag[i][0])[6];
     assign free_pair[i] = held[i] && !(read_en && read_addr[6] == entry_pair[i]);
   end
   assign take = (free_pair & read_ptr) != 2'b00 ? read_ptr : (free_pair & ~read_ptr);
@@ -94,11 +95,12 @@ module isu_bank #(
   assign {drain_warp, drain_reg, drain_row} = take[0] ? entry_tag[0] : entry_tag[1];
   assign head_age = read_ptr[0] ? age[0] : age[1];
 
-  // The oldest entry in its eighth cycle takes its macro pair from reads. The
-  // scheduler sees write_urgent and holds back a read of that pair. A full
-  // queue otherwise waits for a free pair, and the writeback port holds its
-  // next row meanwhile.
-  assign write_urgent = held != 2'b00 && head_age == AGE_LIMIT;
+  // The oldest entry in its eighth cycle takes its macro pair from reads, and
+  // so does a full queue whose writes share one pair while the writeback skid
+  // wants this bank. The scheduler sees write_urgent and holds back a read of
+  // that pair.
+  assign write_urgent = (held != 2'b00 && head_age == AGE_LIMIT)
+                     || (held == 2'b11 && entry_pair[0] == entry_pair[1] && writeback_waits);
   assign write_pair = oldest_pair;
   assign drain = take != 2'b00;
   assign remain = held & ~take;
@@ -151,14 +153,17 @@ module isu_bank #(
 
     logic [ROW_BITS-1:0] data;
     logic [8:0] tag;
+    logic pair;
 
     always_ff @(posedge entry_clk) begin
       data <= enqueue_data;
       tag <= {enqueue_warp, enqueue_reg, enqueue_row};
+      pair <= enqueue_pair;
     end
 
     assign entry_data[i] = data;
     assign entry_tag[i] = tag;
+    assign entry_pair[i] = pair;
   end
 
   // remember which pair the last read used

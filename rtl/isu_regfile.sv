@@ -14,13 +14,18 @@ module isu_regfile #(
   output logic [3:0] write_urgent,
   output logic [3:0] write_pair,
 
-  // oldest writeback row
+  // writeback row from the skid, whose bank has room
   input logic wb_valid,
   input logic [ROW_BITS-1:0] wb_data,
   input logic [2:0] wb_warp,
   input logic [4:0] wb_reg,
   input logic wb_row,
+  input logic [3:0] wb_bank,
+  input logic wb_pair,
   output logic wb_pop,
+  output logic [3:0] room,
+  output logic [3:0] empty,
+  input logic [3:0] wb_wanted,
 
   // rows written into the banks, for the scoreboard
   output logic [3:0] drain,
@@ -37,13 +42,11 @@ module isu_regfile #(
   output logic [15:0] bist_fail
 );
 
-  logic [1:0] wb_bank;
-  logic [3:0] room;
   logic [3:0] bank_pending;
 
-  // steer the writeback to its bank
-  assign wb_bank = wb_reg[1:0] + {1'b0, wb_row} + wb_warp[1:0];
-  assign wb_pop = wb_valid & room[wb_bank];
+  // take the row into its bank
+  assign wb_pop = wb_valid;
+  assign empty = ~bank_pending;
   assign pending = |bank_pending;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -57,11 +60,13 @@ module isu_regfile #(
       .read_addr(read_addr[b]),
       .read_data(read_data[b]),
       .room(room[b]),
-      .enqueue(wb_pop && wb_bank == b[1:0]),
+      .writeback_waits(wb_wanted[b]),
+      .enqueue(wb_pop && wb_bank[b]),
       .enqueue_data(wb_data),
       .enqueue_warp(wb_warp),
       .enqueue_reg(wb_reg),
       .enqueue_row(wb_row),
+      .enqueue_pair(wb_pair),
       .write_urgent(write_urgent[b]),
       .write_pair(write_pair[b]),
       .drain(drain[b]),
