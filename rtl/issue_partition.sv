@@ -139,8 +139,6 @@ module issue_partition #(
   logic wb_head_pair;
   logic wb_pop;
   logic [3:0] wb_wanted;
-  logic [3:0] bank_room;
-  logic [3:0] bank_empty;
   logic wb_pending;
 
   logic fill;
@@ -335,8 +333,6 @@ module issue_partition #(
     .wb_bank(wb_head_bank),
     .wb_pair(wb_head_pair),
     .wb_pop(wb_pop),
-    .room(bank_room),
-    .empty(bank_empty),
     .wb_wanted(wb_wanted),
     .drain(drain),
     .drain_warp(drain_warp),
@@ -371,8 +367,7 @@ module issue_partition #(
     .head_bank(wb_head_bank),
     .head_pair(wb_head_pair),
     .head_pop(wb_pop),
-    .bank_room(bank_room),
-    .bank_empty(bank_empty),
+    .bank_drain(drain),
     .bank_wanted(wb_wanted),
     .pending(wb_pending)
   );

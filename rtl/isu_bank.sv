@@ -13,7 +13,6 @@ module isu_bank #(
   output logic [ROW_BITS-1:0] read_data,
 
   // write queue
-  output logic room,
   input logic writeback_waits,
   input logic enqueue,
   input logic [ROW_BITS-1:0] enqueue_data,
@@ -105,7 +104,6 @@ module isu_bank #(
   assign drain = take != 2'b00;
   assign remain = held & ~take;
   assign next_held = remain | (enqueue ? write_ptr : 2'b00);
-  assign room = held != 2'b11;
   assign pending = held != 2'b00;
 
   // Advance the queue. read_ptr marks the oldest entry and write_ptr the entry

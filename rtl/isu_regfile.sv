@@ -14,7 +14,7 @@ module isu_regfile #(
   output logic [3:0] write_urgent,
   output logic [3:0] write_pair,
 
-  // writeback row from the skid, whose bank has room
+  // writeback row from the skid, whose bank queue has room
   input logic wb_valid,
   input logic [ROW_BITS-1:0] wb_data,
   input logic [2:0] wb_warp,
@@ -23,8 +23,6 @@ module isu_regfile #(
   input logic [3:0] wb_bank,
   input logic wb_pair,
   output logic wb_pop,
-  output logic [3:0] room,
-  output logic [3:0] empty,
   input logic [3:0] wb_wanted,
 
   // rows written into the banks, for the scoreboard
@@ -46,7 +44,6 @@ module isu_regfile #(
 
   // take the row into its bank
   assign wb_pop = wb_valid;
-  assign empty = ~bank_pending;
   assign pending = |bank_pending;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -59,7 +56,6 @@ module isu_regfile #(
       .read_en(read_en[b]),
       .read_addr(read_addr[b]),
       .read_data(read_data[b]),
-      .room(room[b]),
       .writeback_waits(wb_wanted[b]),
       .enqueue(wb_pop && wb_bank[b]),
       .enqueue_data(wb_data),

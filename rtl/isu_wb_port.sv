@@ -17,8 +17,7 @@ module isu_wb_port #(
   input logic wb_row,
 
   // oldest row whose bank queue has room, to the bank write queues
-  input logic [3:0] bank_room,
-  input logic [3:0] bank_empty,
+  input logic [3:0] bank_drain,
   output logic head_valid,
   output logic [ROW_BITS-1:0] head_data,
   output logic [2:0] head_warp,
@@ -49,6 +48,9 @@ module isu_wb_port #(
   logic [DEPTH-1:0] can_pop;
   logic [DEPTH-1:0] pick;
   logic [DEPTH-1:0] remain_oldest;
+  logic [3:0][1:0] bank_rows;
+  logic [3:0] bank_room;
+  logic [3:0] bank_empty;
   logic [3:0] sure_room;
   logic [3:0] next_wanted;
   logic next_stuck;
@@ -58,6 +60,23 @@ module isu_wb_port #(
   assign wb_ready = ready_q;
   assign arrive = wb_valid & wb_ready;
   assign arrive_bank = 4'b0001 << (wb_reg[1:0] + {1'b0, wb_row} + wb_warp[1:0]);
+
+  // Count the rows of each bank queue here, from the rows passed on and the
+  // banks' writes, so that the pick below waits on no wire from the banks.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (rst) begin
+        bank_rows[b] <= 2'd0;
+      end else begin
+        bank_rows[b] <= bank_rows[b] + 2'(head_pop && head_bank[b]) - 2'(bank_drain[b]);
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_room
+    assign bank_room[b] = bank_rows[b] != 2'd2;
+    assign bank_empty[b] = bank_rows[b] == 2'd0;
+  end
 
   // Pick the oldest row whose bank has room. earlier[i][j] is set while row j
   // arrived before row i.
