@@ -112,9 +112,9 @@ The bench checks:
   not use (a disabled source, ``src2_sel`` 3, ``dst`` without ``dst_en``)
   never makes it wait for a write,
 * that a valid row or request holds while its ready is low,
-* that ``wb<p>_ready`` is low for at most seven cycles in a row while the
-  lanes present a row, and never low while they present one and no op reads
-  a bank,
+* that ``wb<p>_ready`` is never low in two cycles in a row while the lanes
+  present a row in both, from 12 cycles after each release, and never low
+  while they present one and no op reads a bank,
 * ``ISSUED<p>`` and ``BUSY<p>`` whenever the traffic has drained, and
   ``BUSY<p>`` while a load waits for its return,
 * every register's reset value and read and write behaviour, BIST results,
@@ -205,8 +205,8 @@ prints one line for each run and a final count. You can run one case by hand:
    make -f tb/bench.mk build/bench/angolar_isu_tb
    build/bench/angolar_isu_tb +test=hazards +period_ns=0.909
 
-The build takes about 80 seconds on three threads and all 20 runs
-about 40 seconds on RTL.
+The build and all 28 runs take about two minutes together on four threads
+(``BENCH_THREADS``, 4 unless set) on RTL.
 ``+step=N`` thins the reset sweep of ``tap_reset``, and
 ``+verilator+seed+N`` changes the random programs and ready patterns.
 
@@ -322,9 +322,9 @@ Runs
        fields issues before the writebacks return, ``BUSY<p>`` reads 0x180
        while each load waits, the write issues within 24 cycles of its
        writeback, a ninth load waits, and the freed credit arrives at most
-       3 cycles after the pop. ``wb<p>_ready`` low for at most seven
-       cycles in a row during the burst, and high in every cycle of the
-       stream into unread banks. With the probes, every queued write reaches
+       3 cycles after the pop. ``wb<p>_ready`` never low in two cycles in a
+       row with a row presented during the burst, and high in every cycle
+       of the stream into unread banks. With the probes, every queued write reaches
        its bank by its eighth cycle in the queue in all four banks.
      - Issue, writeback age limit, credits
    * - ``credits``
@@ -396,9 +396,15 @@ Runs
        with register 3, warp 2 with 2 and warp 3 with 0. ``+lane_max=N``
        bounds the random lane latency, and ``+reorder=1`` presents the due
        rows in random order. Every register is written once before the run
-       with any of these.
+       with any of these. ``+lanes=stretches`` runs 1,900 periods through
+       three stretches of lane latency in one run: 1 cycle, then 30 cycles,
+       then 1 to 64 cycles drawn per row, with the due rows presented in
+       random order in all three. ``make bench`` runs it with one-source
+       pops that write no register.
      - Rows per cycle of each partition over 6,000 cycles after a
-       3,000-cycle warm-up, at least 0.99.
+       3,000-cycle warm-up, at least 0.99. With ``+lanes=stretches``, over
+       4,000 cycles in each stretch, after a warm-up of 3,000 cycles in the
+       first and 1,000 cycles after each change of latency.
      - Sustained workload
    * - ``bist_status_coherent``
      - A BIST run that fails on SRAM 0, with the fail bit's status
@@ -409,7 +415,7 @@ Runs
      - Every capture with done set shows fail and SRAM 0's fail bit.
      - Test access port
 
-``make bench`` runs all these runs with the probes, 24 with the variants of
+``make bench`` runs all these runs with the probes, 28 with the variants of
 ``workload_pop_rows`` and the random-state ``tap_reset``, and ``make ci`` runs ``make bench`` and
 ``make bench-powerup``. The bench of ``design.json`` holds the first twelve,
 which is sign-off's limit, and runs
@@ -446,10 +452,11 @@ input buffer and four in an intake), so the bound is applied only while
 their warps and those of the presented op all have their ``op_space`` bit
 set.
 
-The Writeback section states that ``wb<p>_ready`` is low for at most seven
-cycles in a row while the lanes present a row, and the bench checks that
-bound and prints the longest run that it sees. It does not bound how often
-``wb<p>_ready`` falls while banks are read. A bank that is not read drains a
+The Writeback section of the interface document allows ``wb<p>_ready`` to
+fall at any time, but never in two cycles in a row while the lanes present a
+row in both. The bench fails a run on the second such cycle, from 12 cycles
+after each release, and prints the longest run of low cycles that it sees.
+It does not bound how often ``wb<p>_ready`` falls while banks are read. A bank that is not read drains a
 write in every cycle, and the port moves at most one row a cycle into the
 banks, so no queue fills and ``wb<p>_ready`` must stay high. The stream into
 unread banks at the end of ``hazards`` checks this with ops that read no
@@ -478,13 +485,29 @@ times bound the activity for the power analysis. The ``idle`` run prints
 ``FIGURE idle_start_ns`` and ``FIGURE idle_end_ns`` around its parked window
 in the same way.
 
+``workload_pop_rows`` counts in the same way and prints one line for each
+partition and one for the lowest. With ``+lanes=stretches`` it measures each
+stretch in its own window, and the label names the stretch. A window of
+4,000 cycles resolves a rate to 0.00025, and the run fails if the program
+runs dry inside any window or if any partition falls below 0.99 in any
+stretch. On the RTL of ``8df34f5``:
+
+.. code-block:: text
+
+   FIGURE pop_rows_1r0w_fixed1_reorder_lowest 0.9998
+   FIGURE pop_rows_1r0w_fixed30_reorder_lowest 0.9998
+   FIGURE pop_rows_1r0w_random64_reorder_lowest 1.0000
+
+A rate can read slightly above 1 because a window counts rows at the ports,
+which lag issue by a varying number of cycles.
+
 Results
 -------
 
-The run results below come from ``make -f tb/bench.mk bench`` on the RTL of
-commit ``c5d0d1e`` (bench of ``59d14ad``), with ``+period_ns=0.909`` and the
-probes built in. All 24 runs pass, in about 40 seconds together in Verilator after a build of about
-80 seconds on four threads.
+The run results below come from ``make bench`` on the RTL of commit
+``8df34f5`` with the bench that this document describes, with
+``+period_ns=0.909`` and the probes built in. All 28 runs pass, in 1 minute
+57 seconds with the build on four threads.
 
 .. list-table::
    :header-rows: 1
@@ -530,9 +553,9 @@ probes built in. All 24 runs pass, in about 40 seconds together in Verilator aft
    * - ``hazards``
      - pass
      - ``wb<p>_ready`` stayed high for all 3,072 rows of the stream into
-       unread banks. A queued bank write waited at most 7 cycles, in the
-       writes into one
-       macro pair (the limit is 8)
+       unread banks and never fell with a row presented. A queued bank write
+       waited at most 7 cycles, in the writes into one macro pair (the limit
+       is 8)
    * - ``credits``
      - pass
      -
@@ -554,14 +577,16 @@ probes built in. All 24 runs pass, in about 40 seconds together in Verilator aft
        fail
    * - ``workload_pop_rows``
      - pass
-     - lowest partition 1.0000 with 30-cycle lanes, and with random lanes,
-       one-source pops and pops that write no register; ``+regs=pair``
-       0.9995 with random lanes; ``+regs=bank`` 1.0000 with 30-cycle lanes
-       and 0.9993 with random lanes; ``+regs=onepair`` 0.9998, 0.9998 and
-       0.9982 with lanes of 1 to 16, 1 to 24 and 1 to 40 cycles out of
+     - Lowest partition 1.0000 with 30-cycle lanes, and with random lanes,
+       one-source pops and pops that write no register. ``+regs=pair``
+       0.9993 with random lanes. ``+regs=bank`` 1.0000 with 30-cycle lanes
+       and 0.9993 with random lanes. ``+regs=onepair`` 0.9997, 0.9985 and
+       0.9967 with lanes of 1 to 16, 1 to 24 and 1 to 40 cycles out of
        order (0.9828, 0.9748 and 0.9763 on the RTL of ``c5d0d1e``, which
-       failed). The longest run of ``wb<p>_ready`` low with a row presented
-       is 2 cycles in these runs and 5 in ``hazards`` at sign-off's seed
+       failed). ``+lanes=stretches`` 0.9998, 0.9998 and 1.0000 in its three
+       stretches. ``wb<p>_ready`` was low with a row presented for single
+       cycles only in the random-lane runs of ``+regs=bank`` and
+       ``+regs=onepair``, and never in the other runs
    * - ``bist_status_coherent``
      - pass
      - no capture with done set lacked the fail bit, at the end of the run
@@ -929,7 +954,14 @@ outside the tree:
        take
    * - Mutant by hand: the writeback port's head held back in 10 cycles of
        every 64 (``workload``)
-     - ``wb4_ready`` low in 8 cycles in a row with a row presented
+     - ``wb1_ready`` low in two cycles in a row with a row presented in
+       both (warp 2 r0 row 0), in cycle 168
+   * - Mutant by hand: ``opnd_room`` of the issue select cleared in 2
+       cycles of every 64, so compute ops stall (``workload_pop_rows`` with
+       ``+lanes=stretches``)
+     - lowest partition issued 0.9762 rows a cycle (pops: sources 1,
+       writes 0; lanes 1 to 1 cycles), the sustained mix needs 0.99 (0.9750
+       and 0.9765 in the other two stretches), on the RTL of ``8df34f5``
    * - Mutant by hand: ``bist_active`` inverted in the clear of
        ``bist_fail`` in ``isu_sram_64x256`` (``bist_upset``)
      - BIST_FAIL word 0 reads feaaffff after the second upset run, where
@@ -990,6 +1022,41 @@ outside the tree:
        closed while its partition is in reset, in cycle 10 of the first
        reset
 
+The RTL of commit ``8e94ab5`` holds ``wb<p>_ready`` low for two cycles in a
+row while rows wait. Built with the bench of this tree, it fails these runs
+on the writeback check, each at its first failure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - First failure
+   * - ``workload_pop_rows`` ``+lanes=random``
+     - cycle 781: ``wb3_ready`` low in two cycles in a row with a row
+       presented in both (warp 4 r27 row 1)
+   * - ``workload_pop_rows`` ``+regs=pair +lanes=random``
+     - cycle 907: ``wb1_ready``, warp 4 r25 row 1
+   * - ``workload_pop_rows`` ``+regs=bank +lanes=random``
+     - cycle 831: ``wb0_ready``, warp 5 r26 row 1
+   * - ``workload_pop_rows`` ``+regs=onepair +lanes=random +reorder=1
+       +lane_max=16``
+     - cycle 715: ``wb3_ready``, warp 5 r14 row 1
+   * - The same with ``+lane_max=24``
+     - cycle 713: ``wb4_ready``, warp 4 r16 row 1
+   * - The same with ``+lane_max=40``
+     - cycle 727: ``wb0_ready``, warp 5 r22 row 0
+   * - ``hazards``
+     - cycle 16791: ``wb5_ready``, warp 5 r22 row 0
+   * - ``workload_pop_rows`` ``+pop_sources=1 +pop_writes=0
+       +lanes=stretches``
+     - cycle 12689, in the stretch of 1 to 64 cycles: ``wb5_ready``, warp 6
+       r26 row 0
+
+With the writeback check allowed seven low cycles instead, the same RTL
+passes ``+lanes=stretches`` at 0.9998, 0.9998 and 1.0000 rows a cycle with a
+longest low run of 2 cycles, so the rate check alone does not catch it.
+
 Not tested
 ----------
 
@@ -1028,3 +1095,19 @@ Not tested
 * ``BUSY<p>`` while traffic is moving, apart from the one load that waits
   for its return in ``hazards``. Otherwise it is checked only when the
   traffic has drained.
+* ``wb<p>_ready`` in the ``+lanes=stretches`` run, which never sees it fall
+  with a row presented on this RTL: that run checks the rate, and the
+  random-lane runs check the writeback rule. The rate check alone does not
+  catch the defect of ``8e94ab5`` (see above).
+* More than one seed of the sustained runs. Each ``workload_pop_rows`` run
+  of ``make bench`` uses the default seed.
+* The one-pair allocation with lanes of up to 64 cycles out of order. Run by
+  hand (``+regs=onepair +lanes=random +lane_max=64 +reorder=1``), the lowest
+  partition issues 0.95 to 0.96 rows a cycle on this RTL and on that of
+  ``8e94ab5``, under the 0.99 that the sustained workload needs, so the run
+  is not in ``make bench`` and the requirement is not shown for it. By
+  reasoning, not by a probe: that allocation rotates seven destination
+  registers in each warp, which come round again after about 84 cycles, so
+  with lanes this long an op can find its destination still pending and
+  wait for the earlier write. Whether a program with more destinations
+  reaches 0.99 there is not measured.

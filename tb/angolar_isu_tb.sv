@@ -395,10 +395,9 @@ module angolar_isu_tb;
   logic [5:0] opnd_valid_last;
   logic [5:0] opnd_ready_last;
   logic [5:0] wb_valid_last;
-  // longest run of cycles in which wb_ready stays low with a row presented
-  localparam int WB_CLOSED_LIMIT = 7;
-  int wb_closed_run[6];
-  int wb_closed_longest;
+  // runs of cycles in which wb_ready stays low with a row presented
+  int writeback_closed_run[6];
+  int writeback_closed_longest;
   logic [5:0] wb_ready_last;
 
   // set while no op reads a bank, so that every bank queue drains a row each cycle
@@ -551,8 +550,8 @@ module angolar_isu_tb;
     mem_req_valid_last = 1'b0;
     opnd_valid_last = '0;
     wb_valid_last = '0;
-    for (int p = 0; p < 6; p++) wb_closed_run[p] = 0;
-    wb_closed_longest = 0;
+    for (int p = 0; p < 6; p++) writeback_closed_run[p] = 0;
+    writeback_closed_longest = 0;
     rst_n_last = 1'b0;
   end
 
@@ -675,18 +674,19 @@ module angolar_isu_tb;
           fail($sformatf("wb%0d_ready low with a row presented (warp %0d r%0d row %0d, bank %0d) while no op reads a bank",
                          p, wb_warp[p], wb_reg[p], wb_row[p], (int'(wb_reg[p]) + int'(wb_row[p]) + int'(wb_warp[p])) % 4));
 
-        // the writeback port closes for a bounded run of cycles while rows wait
+        // wb_ready low for one cycle at a time while a row waits
         if (wb_valid[p] && !wb_ready[p] && rst_n_last && cycle > release_cycle + 12) begin
-          wb_closed_run[p]++;
-          if (wb_closed_run[p] > wb_closed_longest) begin
-            wb_closed_longest = wb_closed_run[p];
+          writeback_closed_run[p]++;
+          if (writeback_closed_run[p] > writeback_closed_longest) begin
+            writeback_closed_longest = writeback_closed_run[p];
             $display("[%0d] longest run of wb_ready low with a row presented so far: %0d cycles", cycle,
-                     wb_closed_longest);
+                     writeback_closed_longest);
           end
-          if (wb_closed_run[p] == WB_CLOSED_LIMIT + 1)
-            fail($sformatf("wb%0d_ready low in %0d cycles in a row with a row presented", p, WB_CLOSED_LIMIT + 1));
+          if (writeback_closed_run[p] == 2)
+            fail($sformatf("wb%0d_ready low in two cycles in a row with a row presented in both (warp %0d r%0d row %0d)",
+                           p, wb_warp[p], wb_reg[p], wb_row[p]));
         end else begin
-          wb_closed_run[p] = 0;
+          writeback_closed_run[p] = 0;
         end
       end
 
@@ -2570,13 +2570,19 @@ module angolar_isu_tb;
       int lane_max = 64;
       int reorder = 0;
       string label;
+      int stretches = 1;
+      int stretch_min[3];
+      int stretch_max[3];
+      string stretch_label[3];
+      real stretch_lowest[3];
+      int warm_up = 3000;
+      int slices = 6;
       int next_dst[8];
       int first_set[8][$];
       int second_set[8][$];
       int dst_set[8][$];
       longint start_rows[6];
       longint start_cycle;
-      real lowest = 2.0;
       real rate;
       void'($value$plusargs("pop_sources=%d", pop_sources));
       void'($value$plusargs("pop_writes=%d", pop_writes));
@@ -2588,6 +2594,28 @@ module angolar_isu_tb;
       if (lanes == "random" && lane_max != 64) label = $sformatf("%s%0d", label, lane_max);
       if (reorder != 0) label = {label, "_reorder"};
       if (regs != "spread") label = {label, "_", regs};
+
+      // lane latency of each measured stretch
+      // With +lanes=stretches the latency changes twice in one run, the due rows always leave in random
+      // order, and each stretch is measured after its own warm-up.
+      stretch_min[0] = lanes == "random" ? 1 : 30;
+      stretch_max[0] = lanes == "random" ? lane_max : 30;
+      stretch_label[0] = label;
+      if (lanes == "stretches") begin
+        stretches = 3;
+        reorder = 1;
+        periods = 1900;
+        slices = 4;
+        stretch_min = '{1, 30, 1};
+        stretch_max = '{1, 30, 64};
+        stretch_label = '{"fixed1", "fixed30", "random64"};
+        foreach (stretch_label[s]) begin
+          stretch_label[s] = $sformatf("pop_rows_%0dr%0dw_%s_reorder", pop_sources, pop_writes, stretch_label[s]);
+          if (regs != "spread") stretch_label[s] = {stretch_label[s], "_", regs};
+        end
+      end else if (lanes != "fixed" && lanes != "random") begin
+        fail($sformatf("bench error: lanes=%s", lanes));
+      end
 
       // Register allocations that the mix allows, per warp w: the first source from first_set, the
       // second from second_set in another bank, the destinations rotating over dst_set.
@@ -2625,8 +2653,8 @@ module angolar_isu_tb;
           fail($sformatf("bench error: regs=%s", regs));
       end
       for (int p = 0; p < 6; p++) begin
-        lane_latency_min[p] = lanes == "random" ? 1 : 30;
-        lane_latency_max[p] = lanes == "random" ? lane_max : 30;
+        lane_latency_min[p] = stretch_min[0];
+        lane_latency_max[p] = stretch_max[0];
         lane_reorder[p] = reorder != 0;
       end
       memory_latency_min = 6;
@@ -2663,33 +2691,45 @@ module angolar_isu_tb;
             next_dst[warp] = (next_dst[warp] + 1) % dst_set[warp].size();
           end
       end
-      $display("[%0d] %0d periods queued: pops read %0d registers and write %0d, lanes %s (%0d to %0d cycles), L1 6 to 12 cycles",
-               cycle, periods, pop_sources, pop_writes, lanes, lane_latency_min[0], lane_latency_max[0]);
+      $display("[%0d] %0d periods queued: pop rows with %0d register sources and %0d register writes, lanes %s (%0d to %0d cycles), L1 6 to 12 cycles",
+               cycle, periods, pop_sources, pop_writes, lanes, stretch_min[0], stretch_max[0]);
 
-      // warm up, then measure
-      cycles(3000);
-      start_cycle = cycle;
-      for (int p = 0; p < 6; p++) start_rows[p] = rows_at_port[p];
-      for (int slice = 0; slice < 6; slice++) begin
-        cycles(1000);
-        $display("[%0d] partition 0 at %0.4f rows a cycle so far", cycle,
-                 real'(rows_at_port[0] - start_rows[0]) / real'(cycle - start_cycle));
+      // each stretch: set the lane latency, warm up, then measure
+      for (int s = 0; s < stretches; s++) begin
+        if (s > 0) begin
+          for (int p = 0; p < 6; p++) begin
+            lane_latency_min[p] = stretch_min[s];
+            lane_latency_max[p] = stretch_max[s];
+          end
+          warm_up = 1000;
+          $display("[%0d] lanes now return rows after %0d to %0d cycles", cycle, stretch_min[s], stretch_max[s]);
+        end
+        cycles(warm_up);
+        start_cycle = cycle;
+        for (int p = 0; p < 6; p++) start_rows[p] = rows_at_port[p];
+        for (int slice = 0; slice < slices; slice++) begin
+          cycles(1000);
+          $display("[%0d] partition 0 at %0.4f rows a cycle so far", cycle,
+                   real'(rows_at_port[0] - start_rows[0]) / real'(cycle - start_cycle));
+        end
+        if (source_queue.size() == 0) fail("bench error: the program ran dry inside the window");
+        stretch_lowest[s] = 2.0;
+        for (int p = 0; p < 6; p++) begin
+          rate = real'(rows_at_port[p] - start_rows[p]) / real'(cycle - start_cycle);
+          $display("FIGURE %s_p%0d %0.4f", stretch_label[s], p, rate);
+          if (rate < stretch_lowest[s]) stretch_lowest[s] = rate;
+        end
+        $display("FIGURE %s_lowest %0.4f", stretch_label[s], stretch_lowest[s]);
       end
-      if (source_queue.size() == 0) fail("bench error: the program ran dry inside the window");
-      for (int p = 0; p < 6; p++) begin
-        rate = real'(rows_at_port[p] - start_rows[p]) / real'(cycle - start_cycle);
-        $display("FIGURE %s_p%0d %0.4f", label, p, rate);
-        if (rate < lowest) lowest = rate;
-      end
-      $display("FIGURE %s_lowest %0.4f", label, lowest);
 
       // finish the program and compare the counters
       wait_quiet(12000);
       park_all(8'hff);
       check_status();
-      if (lowest < 0.99)
-        fail($sformatf("lowest partition issued %0.4f rows a cycle with pop rows that read %0d registers and write %0d, the sustained mix needs 0.99",
-                       lowest, pop_sources, pop_writes));
+      for (int s = 0; s < stretches; s++)
+        if (stretch_lowest[s] < 0.99)
+          fail($sformatf("lowest partition issued %0.4f rows a cycle (pops: sources %0d, writes %0d; lanes %0d to %0d cycles), the sustained mix needs 0.99",
+                         stretch_lowest[s], pop_sources, pop_writes, stretch_min[s], stretch_max[s]));
     endtask
 
     // Update-DR of BIST_START acts on the falling edge of tck

@@ -13,7 +13,8 @@ BENCH_RUNS ?= test=workload test=pop_every test=idle test=reset test=tap_reset t
 	test=workload_pop_rows,regs=bank,lanes=random \
 	test=workload_pop_rows,regs=onepair,lanes=random,lane_max=16,reorder=1 \
 	test=workload_pop_rows,regs=onepair,lanes=random,lane_max=24,reorder=1 \
-	test=workload_pop_rows,regs=onepair,lanes=random,lane_max=40,reorder=1
+	test=workload_pop_rows,regs=onepair,lanes=random,lane_max=40,reorder=1 \
+	test=workload_pop_rows,pop_sources=1,pop_writes=0,lanes=stretches
 BENCH_PERIOD_NS ?= 0.909
 
 # kit cells that the RTL instantiates, read as a library
