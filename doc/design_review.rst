@@ -42,10 +42,14 @@ First review
        the rate is never recovered.
      - high
      - Each bank has a two-row write queue that drains when the bank is not
-       read or reads the write's other macro pair. A read yields only to a
-       write that has waited 8 cycles; a full queue holds the next
-       writeback in the writeback port.
-     - ``workload`` with lane latencies of 9 and 10 cycles at once
+       read or reads the write's other macro pair. The four-row writeback
+       port passes on the oldest row whose queue has room. A read yields only
+       to a write that has waited 8 cycles, or to a full queue with both
+       writes in one macro pair whose bank the port wants, so ``wb_ready``
+       never falls in two cycles in a row.
+     - ``workload`` with lane latencies of 9 and 10 cycles at once, and
+       ``workload_pop_rows`` with every write's row of bank 0 in one macro
+       pair at lane latencies of 1 to 16, 24 and 40 cycles out of order
    * - R4
      - If every compute op pops a token, the single memory port refills each
        partition's queues at one sixth of the rate needed.

@@ -224,17 +224,19 @@ Writeback
 The lanes return each row of each op with ``dst_en`` exactly once, in any
 order and at any time after they received the operand row with the same warp
 and row, and with ``wb<p>_reg`` equal to the op's ``dst``. ``wb<p>_ready`` is
-driven from a register and may fall at any time. It falls while the row at
-the head of the port waits for a full bank write queue, and it is low for at
-most seven cycles in a row while the lanes present a row, because a queued
-write is written at the latest in its eighth cycle in the queue. A written row is visible to
-every op of the warp that issues after the write, and the pending bit of that
-row is cleared when the row reaches its bank, so a later op that reads the
-register waits for it. A writeback and an operand read of the same bank in
-one cycle are both served: the read goes first, and the write waits in the
-bank's two-row queue. A queued write takes the bank from reads when it has
-waited 8 cycles, so a stream of reads cannot hold a write back for longer. A writeback for a register that has no write pending
-is a protocol error, and the register's value is then undefined.
+driven from a register and may fall at any time, but never in two cycles in a
+row while the lanes present a row in both, because the port takes one row a
+cycle and a full port always passes a row on to its bank. A written row is
+visible to every op of the warp that issues after the write, and the pending
+bit of that row is cleared when the row reaches its bank, so a later op that
+reads the register waits for it. A writeback and an operand read of the same
+bank in one cycle are both served: the read goes first, and the write waits in
+the bank's two-row queue. A queued write takes its macro pair from reads when
+it has waited 8 cycles, so a stream of reads cannot hold a write back for
+longer, and a full queue whose two writes share a macro pair takes that pair
+when the port would otherwise fill. A writeback for a register that has no
+write pending is a protocol error, and the register's value is then
+undefined.
 
 Tokens and loads
 ~~~~~~~~~~~~~~~~

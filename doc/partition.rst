@@ -156,29 +156,51 @@ reads at most one row a cycle and its two pairs are separate macros.
 
 The bank scheduler gives each bank to the lowest operand that needs it. An
 operand that finds its bank taken by a lower operand, or its macro pair taken
-by an urgent write (one that has waited 8 cycles), waits for the next cycle. A
+by an urgent write (below), waits for the next cycle. A
 row whose sources lie in three different banks reads in one cycle. Two sources
 in one bank take two cycles.
 
 Write queues
 ~~~~~~~~~~~~
 
-Each bank has a write queue of two rows. Each pair's next write is the oldest
-entry in that pair, and its row and data are chosen from the entries'
-registers alone; the bank's read only gates the macro enables. One write a
-cycle drains: the oldest when its pair is not read, which includes every cycle
-in which the bank is not read, and else the other pair's write if that pair is
-not read. The scoreboard keeps the two entries on different rows, so they may
-drain in either order. The queue is urgent, and holds back reads of the oldest
-write's pair, only when the oldest entry is in its eighth cycle in the queue,
-so a queued write is written at the latest in its eighth cycle. A full queue
-makes the next writeback for its bank wait at the head of the skid, and the
-skid lowers ``wb_ready``; since the head waits at most seven cycles,
-``wb_ready`` is low for at most seven cycles in a row while the lanes present
-a row.
+Each bank has a write queue of two rows. Each entry stores the macro pair of
+its row when it enters. Each pair's next write is the oldest entry in that
+pair, and its row and data are chosen from the entries' registers alone, so
+the bank's read only gates the macro enables. One write a cycle drains: the
+oldest when its pair is not read, which includes every cycle in which the bank
+is not read, and else the other pair's write if that pair is not read. A bank
+reads one pair at most in a cycle, so a full queue whose writes lie in both
+pairs always drains one. The scoreboard keeps the two entries on different
+rows, so they may drain in either order.
 
-The writeback row at the head of the skid moves into its bank's queue when the
-queue has a free entry.
+A queue is urgent, and holds back reads of its oldest write's pair, in two
+cases. The oldest entry is in its eighth cycle in the queue, so a queued write
+is written at the latest in its eighth cycle. Or the queue is full with both
+writes in one pair while the writeback skid wants the bank.
+
+Writeback skid
+~~~~~~~~~~~~~~
+
+The skid holds four rows. Each entry stores the bank (one-hot) and the macro
+pair of its row, decoded from the pins as the row arrives, and an age matrix
+orders the entries. Each cycle the oldest row whose bank queue has room moves
+into that queue, so rows for other banks pass a row whose queue is full. The
+skid counts the rows of each bank queue itself, from the rows it passes on and
+the writes that each bank drains, so the pick waits on no wire from the
+banks.
+
+At each root clock edge ``wb_ready`` for the next cycle is set high when the
+rows that stay after this cycle's move are at most two, or three while
+``wb_ready`` is low now. It falls for a second cycle only if a full skid moves
+no row, and a full skid always moves one. The skid registers ``bank_wanted``,
+the bank of its oldest row, a cycle ahead whenever it will hold three rows or
+more and none of them is sure of room. A bank is sure of room when it will
+hold at most one row even if it writes none. In the next cycle the wanted
+bank's queue, full because its row could not move, drains a write: an urgent
+one if both writes share a pair, and else the one whose pair is not read. The
+oldest row then moves in the cycle after, which is the first in which a fourth
+row can be in the skid. So ``wb_ready`` is never low in two cycles in a row
+while the lanes present a row.
 
 Back-pressure and buffer depths
 -------------------------------
@@ -203,18 +225,21 @@ request queue       1 + 1    One load or store at a time. With ready high the
                              next memory op may issue 6 cycles after the
                              previous one, and the sustained mix has one load
                              in 12 rows.
-writeback skid      2        ``wb_ready`` is decided a cycle ahead without the
-                             pin, so it must allow for the row that may arrive
-                             in the current cycle.
+writeback skid      4        ``wb_ready`` is decided a cycle ahead without the
+                             pin, so two rows are the least that take one row
+                             a cycle. Four rows let rows for other banks pass
+                             a full queue and let a burst into one macro pair
+                             wait without taking reads. With ``DEPTH`` at 3
+                             the bench's one-pair mix (``workload_pop_rows
+                             +regs=onepair +lanes=random +lane_max=40
+                             +reorder=1``, seed 3) issues 0.9888 rows a
+                             cycle, under the 0.99 that the sustained
+                             workload needs.
 bank write queue    2        as specified, drained as described above
 ==================  =======  =================================================
 
-The skid runs on the root clock. At each root clock edge ``wb_ready`` for the
-next cycle is set high when the rows left in the skid after this cycle's move
-into the banks, plus one if ``wb_ready`` is high now, are at most one. It keeps
-its value while the root gate is closed, so it is 0 from reset until the gate
-first opens. The skid fills, and ``wb_ready`` falls, only while the target
-bank's queue is full.
+The skid runs on the root clock. ``wb_ready`` keeps its value while the root
+gate is closed, so it is 0 from reset until the gate first opens.
 
 ``opnd_ready`` and ``mreq_ready`` reach only the gate enable of the output
 register, its valid flop, the queue pointers and the room counter, so every

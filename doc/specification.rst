@@ -142,14 +142,16 @@ collide.
 Each bank is 128 rows of 512 bits made of two macros deep and two wide. The
 four banks allow four accesses a cycle. Each bank has a write queue of two
 rows, which drains one write in any cycle in which the bank is not read or
-reads the other macro pair. A read yields to a write only when the queue's
-oldest entry has waited 8 cycles. A full queue holds the next writeback in
-the writeback port, which then lowers ``wb_ready``; the lanes keep the row.
-Bursts of writes into one macro pair thus wait in the lanes instead of taking
-reads. The bench measures the sustained mix at 0.998 rows a cycle or more
-under four register allocations, one of which puts every write's row in bank
-0 into one macro pair. The pending bit of a row clears when the row is
-written into its bank.
+reads the other macro pair. The writeback port holds four rows and passes on
+the oldest row whose bank queue has room, so a burst of writes into one macro
+pair waits in the port while rows for other banks go on. A read yields to a
+write when the queue's oldest entry has waited 8 cycles, and when the queue
+is full with both writes in one macro pair and the port would otherwise fill.
+So ``wb_ready`` never falls in two cycles in a row while the lanes present a
+row. The bench measures the sustained mix at 0.996 rows a cycle or more under
+four register allocations, one of which puts every write's row in bank 0 into
+one macro pair. The pending bit of a row clears when the row is written into
+its bank.
 
 Tokens and credits
 ~~~~~~~~~~~~~~~~~~
@@ -270,7 +272,11 @@ update edge, dropped after power-up, the BIST_STATUS capture),
 ``1baaf3d`` (the TAP handshake at the start of a reset), ``c5d0d1e`` (the
 macro pair from the row bit and the write queue's drain order) and
 ``ec7861e`` and ``55e8671`` (each macro pair's row from registers, and no
-read held back for a waiting writeback), whose RTL is the one in the tree and
+read held back for a waiting writeback) and ``f96948e`` (a writeback port of
+four rows passed on out of order, and a full one-pair queue that yields to a
+wanted writeback), and ``8df34f5``, for a path of the detailed route (the
+writeback port counts each bank queue's rows itself, so that its choice of
+row waits on no wire from the banks). That RTL is the one in the tree and
 laid out.
 The freeze also fixes the partition's outline at 205.632 x 285.120 um
 (58,630 um2), which the floorplan sizes from the synthesized cells and macros
