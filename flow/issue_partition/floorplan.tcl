@@ -175,13 +175,16 @@ set handshake {}
 set north_band {}
 set south_band {}
 set memory {}
+set memory_handshake {}
 set inner {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[string match mreq_* $name]} {
+  if {$name in {mreq_valid mreq_ready}} {
+    lappend memory_handshake $name
+  } elseif {[string match mreq_* $name]} {
     lappend memory $name
   } elseif {![string match opnd_* $name] && ![string match wb_* $name]} {
     lappend inner $name
@@ -206,6 +209,12 @@ set_io_pin_constraint -pin_names $handshake -region [format "left:%.3f-%.3f" [ex
 set_io_pin_constraint -pin_names $beside -region [format "left:%.3f-%.3f" $array_bottom $array_top]
 set_io_pin_constraint -pin_names $north_band -region [format "left:%.3f-%.3f" $array_top $height]
 set_io_pin_constraint -pin_names $south_band -region [format "left:0-%.3f" $array_bottom]
+# The memory port's valid and ready at the middle of its span: mreq_ready reaches the hold muxes of all
+# 1,050 bits of the request queue's output register, which lie along the whole span beside their pins.
+# Left to the pin placer it stood 76 um from the middle (trial 024a: at 218.9 um, the span's middle at
+# 142.6 um, and 663 paths from it into that register failing by up to 81.2 ps after detailed routing;
+# run 021p had it at 153.9 um).
+set_io_pin_constraint -pin_names $memory_handshake -region [format "right:%.3f-%.3f" [expr {$height / 2.0 - 2.0}] [expr {$height / 2.0 + 2.0}]]
 set_io_pin_constraint -pin_names $memory -region [format "right:%.3f-%.3f" [expr {$height / 2.0 - $memory_pin_span / 2.0}] [expr {$height / 2.0 + $memory_pin_span / 2.0}]]
 set_io_pin_constraint -pin_names $inner -region "right:*"
 # Lengthen the pin shapes, so the router finds a via place on each beside its neighbours
@@ -235,4 +244,4 @@ if {$op_buffer ne ""} {
 }
 place_pins -hor_layers $pin_layers -ver_layers M5 -min_distance 2 -min_distance_in_tracks -corner_avoidance 1.0 {*}$exclusions
 puts [format "floorplan: %d pins beside the array, %d handshake, %d in the north band, %d in the south band, %d memory, %d inner" \
-  [llength $beside] [llength $handshake] [llength $north_band] [llength $south_band] [llength $memory] [llength $inner]]
+  [llength $beside] [llength $handshake] [llength $north_band] [llength $south_band] [expr {[llength $memory] + [llength $memory_handshake]}] [llength $inner]]
