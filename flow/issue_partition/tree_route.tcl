@@ -22,8 +22,12 @@ set memory_clock_rounds 3
 set memory_clock_tolerance 10
 # Longest clock wire between two cells of the tree, in microns. In run 014 a wire of the operand queue's
 # output gate ran 363 um with five loads across the bank array, and its far end came 100 ps later than
-# the tree stage had estimated (347 ps of slew), which is most of that run's port skew.
-set clock_buffer_distance 70
+# the tree stage had estimated (347 ps of slew), which is most of that run's port skew. At 70 um the
+# tree builder could not keep the bound (trial 024b: cells up to 111 um apart, 2,446 buffers in 19
+# levels, latency 552 to 572 ps, 18,856 overflowing edges after global route and 4,049 router
+# violations); at 100 um it kept it with 2,180 buffers in 17 levels and 502 to 526 ps (trial 024d:
+# 15,655 edges, 928 violations, detailed route -66.1 ps against -94.3 ps, TNS -5.7 ns against -23.3 ns).
+set clock_buffer_distance 100
 # Skew of the whole tree, in ps: unbounded, the tree builder spent 42 ps on timing (latency 498 to
 # 540 ps) while port registers may lie at most 45 ps from the mean (run 020p: 186 of 4,394 over, worst
 # 63 ps). Bounded to 40 it built 24 ps, and the trial route read -33.8 ps against -51.6 ps unbounded.
