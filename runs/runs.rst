@@ -105,12 +105,18 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 021t  699cae1       sign-off        -24.2 ps   -305 ps    +4.6 ps   0          0      not kept    87,045
 022p  699cae1       sign-off        -20.5 ps   -2612 ps   +3.1 ps   6,202      433    13,756 um2  104,624
 022t  a367760       sign-off        -23.3 ps   -343 ps    +7.6 ps   0          0      not kept    86,919
+023p  f96948e       ECO             -64.5 ps   -49144 ps  +4.7 ps   not kept   268    not kept    101,645
+024a  uncommitted   detailed route  -81.2 ps   -24270 ps  -5.6 ps   not kept   lost   not kept    not kept
+024b  8b686e6       detailed route  -94.3 ps   -23299 ps  +7.8 ps   18,856     4,049  not kept    106,205
+024d  uncommitted   detailed route  -66.1 ps   -5697 ps   +2.4 ps   15,655     928    not kept    101,980
+024p  a9b0404       sign-off        -32.9 ps   -1714 ps   -2.8 ps   15,655     928    not kept    104,585
+024t  a9b0404       ECO             -24.7 ps   -415 ps    +9.6 ps   not kept   0      not kept    89,423
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
 counts the six partitions. Run 017c is the top of commit ``50fb542`` on 016q's views, and 017r the partition of commit ``dd9e11c`` rebuilt
 from 017p's placement and 017s its ECO stage again, whose sign-off rows are ``signoff --only slack,electrical``; run 017p's area is cell area alone,
-and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Runs 021a to 021h are the trials of run 021 (021a CI's replay of ``71ce351``; 021b to 021d the partition's clock tree from 021a's placement, routes bounded to eight iterations; 021e the partition's ECO stage alone on 020p's route; 021f the first full build, stopped; 021g and 021h the top on 020p's views), their DRC counts the router's report after detailed routing (021e: the rule check after the ECO stage; 021f's build folder was overwritten, so its overflow, markers and cells are lost). Runs 020a to 020i are the placement trials of run 020 (020i the flow of ``5822c79`` on ``55e8671``, repeated as 020p), 020p's area is cell area alone and its DRC count the router's before the ECO stage, which left 14 markers. Run 022p is 021p's layout signed off again with the pending list of run 022, and 022t the top's ECO stage run again on 021t's detailed route; the DRC count of 021p and 022p is the router's before the ECO stage. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
+and run 017pt's row is the flow's own timing, since its whole sign-off run had not ended at landing. Run 019t is the top on 019p's views, its row from its whole sign-off run, which had not ended its timing audit at landing, and 019p's area is cell area alone. Runs 021a to 021h are the trials of run 021 (021a CI's replay of ``71ce351``; 021b to 021d the partition's clock tree from 021a's placement, routes bounded to eight iterations; 021e the partition's ECO stage alone on 020p's route; 021f the first full build, stopped; 021g and 021h the top on 020p's views), their DRC counts the router's report after detailed routing (021e: the rule check after the ECO stage; 021f's build folder was overwritten, so its overflow, markers and cells are lost). Runs 020a to 020i are the placement trials of run 020 (020i the flow of ``5822c79`` on ``55e8671``, repeated as 020p), 020p's area is cell area alone and its DRC count the router's before the ECO stage, which left 14 markers. Run 022p is 021p's layout signed off again with the pending list of run 022, and 022t the top's ECO stage run again on 021t's detailed route; the DRC count of 021p and 022p is the router's before the ECO stage. Runs 023p and 024 are in their records: 023p is the layout of ``f96948e`` to its ECO stage (DRC count CI's routed gate, before the ECO), 024a, 024b and 024d the partition's trials of run 024 (024a with one delay buffer ahead of the operand queue's output gate, not committed; 024d the tree distance of ``a9b0404`` at four threads), whose DRC counts are the router's after detailed routing; 024p's DRC count is the router's before the ECO stage, and 024t, the top on 024p's final views, was not signed off, so its row is its ECO stage. Run 002 met the clock at placement (+40.4 ps, TNS 0) and run 003 too
 (+46.0 ps, TNS 0). Both lost it at the clock tree, on paths into clock gate
 enables.
 

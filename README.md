@@ -4,35 +4,39 @@ Angolar-ISU is the thread-issue cluster of a many-thread AI processor, in
 ASAP7 at 1.1 GHz: six placements of one hardened issue partition
 (`issue_partition`, 8 warps, 25 SRAMs) beside a spine of top logic
 (`angolar_isu`). Access warps fill SRAM token queues that compute warps pop
-as operands. Both levels reach GDS. The latest layouts are those of runs
-021p (the partition, signed off again as 022p) and 022t (the top rebuilt
-from its ECO stage on 021p's views), from the RTL of commit `55e8671` (the
-RTL in the tree), the partition with the flow of commit `699cae1` and the
-top with that of commit `a367760`, each signed off whole with `--record`.
-Neither level is signed off; "What is closed and what is open" lists what
-each run left open. The sustained mix meets 0.99 rows per cycle under every
-register allocation in the bench, one that puts every write's row in one
-bank into one macro pair included. The partition misses setup by 20.5 ps at
-SS and meets every other check that it is held to: its whole run 022p ended
-`SIGNOFF OPEN` (26 checks pass; slack open). The top misses setup by 23.3 ps
-at SS, inside the spine's request path and on the operand ready inputs into
-the partitions, and meets hold, slew, the views' minimum period, drc, lvs
-and routing: its whole run 022t ended `SIGNOFF OPEN` (26 checks pass; slack,
-electrical and levels open). Flat timing across both levels misses setup by
-22.3 ps at the slow corner.
+as operands. Both levels reach GDS. The RTL in the tree is that of commit
+`8df34f5`: a four-row writeback port that passes on the oldest row whose
+bank queue has room, so `wb<p>_ready` never falls in two cycles in a row
+while the lanes present a row. The latest layouts are those of run 024p
+(the partition, flow of commit `a9b0404`, signed off whole with `--record`)
+and 024t (the top on 024p's final views, laid out to GDS, not signed off).
+Neither level is signed off. 024p ended `SIGNOFF FAIL`: lvs (90 shorts and
+one open), routing, drc, parasitics (the open net) and slew (2 pins) fail,
+all at the north end of the west channel, which the new writeback port
+fills; setup misses by 32.9 ps at SS and hold by 2.8 ps at FF. 024t's ECO
+stage reads -24.7 ps at SS, hold +9.6 ps and no router marker; its whole
+run and flat timing were not run. The figures of runs 022p and 022t below
+are of the RTL of commit `55e8671` and no longer of the tree's RTL; the bar
+for this layout, no figure worse than theirs, is not met
+(`runs/024-skid-row-counts-and-partition-tree-distance.rst`). The sustained
+mix meets 0.99 rows per cycle under every register allocation that `make
+bench` runs, on the RTL of the tree.
 
 ![Routed partition](doc/images/issue_partition_routed.png)
 
-The routed partition of run 021p, drawn from its DEF with every routing layer
-(M6 in cyan), over the four SRAM columns (`flow/picture.tcl`). The routed
-cluster of run 022t, with the six partitions beside the spine, is in
-`doc/images/angolar_isu_routed.png`. The global router's congestion of runs
-013a to 016q, 020a, 020f, 020p and 021p is drawn in
+The routed partition of run 024p (its ECO stage), drawn from its DEF with
+every routing layer (M6 in cyan), over the four SRAM columns
+(`flow/picture.tcl`). The routed cluster of run 022t, with the six
+partitions beside the spine, is in `doc/images/angolar_isu_routed.png`
+(024t is not drawn). The global router's congestion of runs 013a to 016q,
+020a, 020f, 020p, 021p and 024p is drawn in
 `doc/images/issue_partition_congestion_*.png` (`scripts/congestion_map.py`).
 
 ## Targets and measured results
 
-The figures come from runs 022p and 022t
+Rows whose Run column names 024p or 024t are of the tree's RTL (`8df34f5`);
+the others come from runs 022p and 022t, of the RTL of `55e8671`, and stand
+until both levels are signed off again. The figures come from runs 022p and 022t
 (`runs/022-partition-clock-leaf-trim.rst`), whole `signoff` runs with
 `--record` on the layouts of the RTL of commit `55e8671`, the partition's
 from the flow of commit `699cae1` (the layout of run 021p) and the top's
@@ -43,29 +47,29 @@ record (`runs/021-memory-lead-trim-and-marker-mend.rst`).
 
 | Target | Goal | Measured | Run | State |
 | --- | --- | --- | --- | --- |
-| Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL and gate netlists); the mix with pop rows that read two registers and write one (`workload_pop_rows`, RTL only): 1.0000 with random lane latency; 0.9995 with every register of a warp in one macro pair under the former bank map (`+regs=pair`); 0.9993 with every row reading bank 0 (`+regs=bank`); with every write's row in bank 0 in one macro pair (`+regs=onepair`) 0.9998, 0.9998 and 0.9982 at lane latencies of 1 to 16, 24 and 40 cycles out of order | 021p; `make bench` | met for the bench's allocations |
-| Testbench | all pass | partition 15 items, top 16 items of the bench check pass on the RTL with the bench of commit `602dbbb` (`signoff --only lock,design,bench,coverage,mutants` at each level), and the gate simulation of the synthesized and final netlists (`signoff --only gatesim`, 24 of 24 at the partition, 24 of 24 at the top, on a rebuild of commit `4734b80` whose layouts equal those of 021p and 022t); `make bench` passes its 27 runs and `make bench-powerup` 1,500 of 1,500 power-up states with the bench of `602dbbb` | 022p, 022t; bench of `602dbbb` | met |
+| Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL; gate netlists of 022p/022t on the older RTL); the mix with pop rows that read two registers and write one (`workload_pop_rows`, RTL only): 1.0000 with random lane latency; 0.9993 with every register of a warp in one macro pair (`+regs=pair`); 0.9993 with every row reading bank 0 (`+regs=bank`); with every write's row in bank 0 in one macro pair (`+regs=onepair`) 0.9997, 0.9985 and 0.9967 at lane latencies of 1 to 16, 24 and 40 cycles out of order; one-source pops that write nothing through stretches of 1-cycle, 30-cycle and random 1-to-64-cycle lanes out of order (`+lanes=stretches`) 0.9998, 0.9998 and 1.0000; `+regs=onepair` at lanes of up to 64 cycles, run by hand, 0.95 to 0.96 (not met, not in `make bench`) | `make bench` on `8df34f5` | met for the bench's allocations up to 40-cycle lanes; open at 64-cycle lanes with the one-pair allocation |
+| Testbench | all pass | `make bench` passes its 28 runs on the RTL of `8df34f5` (`wb<p>_ready` never low in two cycles in a row with a row presented, checked in every run); the RTL of `8e94ab5` fails 8 of them on that check; sign-off's bench (15 of 15) and gate simulation (24 of 24) pass on 024p; the top's bench and gate simulation were not run on the tree's RTL | `make bench`, 024p | met at the partition; the top not run |
 | Coverage, lines and branches | 90% | partition 99.2% / 99.0%, top 99.6% / 99.6%, by the design's bench alone | 022p, 022t | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition: 28 of 30 (93.3%) and 17 of 20 (85%) with the extra bench, 25 of 30 and 15 of 20 by the design's bench alone; top: 27 of 30 (90%) and 18 of 20 (90%) with the extra bench, 25 of 30 and 18 of 20 by the design's bench alone (`signoff --only lock,design,bench,coverage,mutants` at each level on the bench of commit `602dbbb`; the same counts as 022p and as the top's mutants run on the bench of `8aba679`, whose `hazards` run catches survivor 107; 022t's whole run, before it, 17 of 20) | bench of `602dbbb` | met with the extra bench; open at a release (each level one short of the first bar by the design's bench alone) |
 | Partition cells at synthesis | about 49,000 | 57,714 logic cells | 022p | recorded, over the estimate |
 | SLVT share | at most 35% | 23.8% partition, 16.0% top (final layouts) | 021p, 022t | met |
 | Partition start utilization | 62% | 62.26%, outline 205.632 x 285.120 um; 70.02% final | 022p | met |
 | Row channels | at most 12 um | 8.64 um | 022t | met |
-| Partition setup, slow corner | 0 ps or better | -20.5 ps (`mreq_ready` into the memory request queue's 1,024-bit output register through a tree of 14 inverters; 453 endpoints, 2.6 ns in all) | 022p | open |
+| Partition setup, slow corner | 0 ps or better | -32.9 ps (`op_data[31]` into `u_intake.arrival_data[31]`, one path 13 ps below the next; 352 endpoints, 1.714 ns in all; at the ECO stage the next ends read -19.6 ps and `mreq_ready` into the request queue -19.4 ps) | 024p | open |
 | Partition port skew | at most 45.45 ps at a port register | 30.2 ps at SS, 24.7 ps at TT, 27.9 ps at FF; 0 of 4,394 port registers over | 022p | met |
-| Partition hold, all corners and modes | 0 ps or better | +3.1 ps at FF | 022p | met |
-| Partition slew and load | sign-off's limits | met (13 of 13 items) | 022p | met |
-| Top timing | 0 ps or better | setup -23.3 ps at SS (the request merge's full flag into the first request relay inside the spine, 44 endpoints, 0.34 ns in all; the operand ready inputs into the partitions, whose timing inside the partition its views state, at -21.9 ps); hold +7.6 ps at FF; the partitions' clock pins meet the minimum period that their views state (0.3 ps to spare); slew and load met | 022t | open |
-| Flat timing | 0 ps or better | slow: setup -22.3 ps (`opnd0_ready` into partition 0's operand queue output register; the operand ready inputs into every partition), hold +19.5 ps; fast: setup +171.9 ps, hold +5.7 ps (run by hand, since the check stops at the first failing corner) | 021p, 022t | open |
-| Detailed routing | no violation | partition: sign-off's routing (0 router violations), drc (0 on 122 windows) and lvs pass; top: the router leaves no marker, and sign-off's routing, drc (926 windows) and lvs pass | 022p, 022t | met |
+| Partition hold, all corners and modes | 0 ps or better | -2.8 ps at FF in func and shift (a scan input, `pending_bits[34]` to a bank queue tag's SI) | 024p | open |
+| Partition slew and load | sign-off's limits | 2 pins over at SS (`bist_fail[16]` D 0.350 ns, `rebuffer3054/A` 0.321 ns, at most 0.32) | 024p | open |
+| Top timing | 0 ps or better | 024t at its ECO stage (not signed off): setup -24.7 ps at SS, TNS -415 ps, hold +9.6 ps, no router marker. 022t on the older RTL: setup -23.3 ps at SS, hold +7.6 ps at FF | 024t (flow), 022t | open |
+| Flat timing | 0 ps or better | not run on 024p and 024t; 021p/022t on the older RTL: slow setup -22.3 ps, hold +19.5 ps | 021p, 022t | open |
+| Detailed routing | no violation | partition: lvs 90 shorts and 1 open (net837), routing 21 of 24 items fail, drc M4.S.2, M6.S.2 and V5 spacing, all at x 75 to 86 um, y 230 to 285 um (the north end of the west channel); top 024t: the router leaves no marker, sign-off not run | 024p, 024t | open |
 | Partition static IR drop | at most 0.5% | 0.38% VDD, 0.34% VSS at 87.0 mW | 022p | met |
 | Top IR drop, from the bump pads | at most 1.9% | 1.72% VDD, 1.76% VSS, each partition drawing its own run's 87.0 mW | 022t | met |
 | IR drop of both levels at 1.25 times the workload | at most 3% | (0.382% + 1.759%) x 1.25 = 2.68% (`make check-ir-margin`, scaled, not simulated) | 022p, 022t | met |
 | Idle power | at most 15% of the workload | 3.3% (cluster 11.7 mW idle, 355.5 mW in the workload, typical corner) | 021p, 022t | met |
 | Scan shift, reset from X, BIST and TAP | pass | pass on the netlists of both levels (16 partition chains, 17 top chains; BIST reports the stuck SRAMs) | 021p, 022t | met |
 | Equivalence of the routed netlists | equal | both levels equal to the RTL (the own check and sign-off's equivalence) | 021p, 022t | met |
-| CI gate on router markers and routed slack | fails unless listed | partition, routed as CI and the full build route it (eight iterations): 433 markers, setup -33.8 ps, hold -18.4 ps, before the ECO; top, built as CI builds it on the partition's placement views: 0 markers, setup -79.7 ps, hold -20.7 ps (CI's own run on commit 247b468, which failed on the -67.0 ps row of an earlier replay); each held open by its row | 021p; CI on 247b468, and clean clones of 39fd1de and 4734b80 through `.ci/run` (passed, the same figures) | open |
-| SIGNOFF PASS, both levels | pass | not signed off: 022p `SIGNOFF OPEN` (26 pass; slack open), 022t `SIGNOFF OPEN` (26 pass; slack, electrical and levels open) | 022p, 022t | open |
+| CI gate on router markers and routed slack | fails unless listed | partition, routed as CI and the full build route it (eight iterations): 928 markers, setup -66.1 ps, hold -33.2 ps at FF, before the ECO; top on the partition's placement views, replayed as CI builds it at six threads: 0 markers, setup -112.7 ps, hold -36.2 ps at FF; each held open by its row | 024p, the replay | open |
+| SIGNOFF PASS, both levels | pass | not signed off: 024p `SIGNOFF FAIL` (lvs, routing, drc, parasitics, electrical fail; slack open); 024t's whole run not run | 024p | open |
 
 ## What is closed and what is open
 
@@ -85,33 +89,36 @@ BIST and TAP, idle power, equivalence and the design figures on runs 021p
 and 022t, and the drop of both levels at 1.25 times the workload (2.68%).
 The sustained mix meets 0.99 rows per cycle under every register allocation
 in the bench: spread, one macro pair a warp, every row in one bank, and
-every write's row of a bank in one macro pair. Other allocations are not
-measured. In its whole recorded run (022p) the partition passes every check
-but its setup: drc, lvs, routing, electrical, clocks (port skew 30.2 ps),
-hold, its drop, the grid, the gate simulation of both netlists,
-equivalence, crossings, coverage, mutants, the SDC, exception and
-constraint checks. Against runs 018p / 018t, the layouts before the last
-two repairs of the write queue, no figure is worse: partition setup
--20.5 ps (-27.1 ps), flat timing at the slow corner -22.3 ps (-31.1 ps), the
-partitions' clock pins at the top meet the minimum period of their views
-with 0.3 ps to spare (7.1 ps short), and the top's slew is met (met).
+every write's row of a bank in one macro pair, at lanes of up to 40 cycles;
+the one-pair allocation at lanes of up to 64 cycles reads 0.95 to 0.96.
+Other allocations are not measured. In its whole recorded run (024p) the partition passes placement, size,
+design, structure, the grid, crossings, equivalence, the RTL checks,
+coverage, corners, the bench (15 of 15), macros, the gate simulation of
+both netlists (24 of 24), power, its drop and mutants. Against runs 022p /
+022t, the layouts of the RTL before the four-row writeback port, figures are
+worse: partition setup -32.9 ps (-20.5 ps), partition hold -2.8 ps
+(+3.1 ps), and lvs, routing, drc and slew fail (pass); the top's ECO stage
+reads -24.7 ps (-21.8 ps). The own checks (scan shift, reset from X, BIST
+and TAP, idle power, IR at 1.25 times the workload, equivalence, flat
+timing) were not run on 024p and 024t.
 
 Open, each with its row in `signoff/pending`:
 
-- Partition setup: -20.5 ps at SS (022p), `mreq_ready` into the memory
-  request queue's output register, and the other ready inputs into the
-  output queues (453 endpoints): each ready input drives the hold select of
-  about a thousand output register bits through a tree of 14 inverters.
-- Top (022t, `SIGNOFF OPEN`, 26 checks pass, drc, lvs, routing, clocks
-  and ir among them): setup -23.3 ps at SS, the request merge's full flag
-  into the first request relay inside the spine (44 endpoints), and the
-  operand ready inputs into the partitions at -21.9 ps, the partition's own
-  input timing as its view states it; hold, slew and the views' minimum
-  period are met. The port buffer item stays open as the floorplan intends
-  (12,774 partition-facing ports meet a partition pin directly), and levels
-  stays open while the partition's run is not PASS (022t read 021p's
-  report, whose verdict was `FAIL` on a stale pending row; 022p's is
-  `OPEN`).
+- Partition (024p, `SIGNOFF FAIL`): lvs finds 90 shorts and one open net
+  (net837), and routing, drc and parasitics fail on the same spots, all at
+  x 75 to 86 um, y 230 to 285 um, the north end of the west channel. The
+  global router's overflow rose from 6,202 edges (021p) to 15,655 with the
+  four-row writeback port, and the map shows the west channel full at its
+  ends; the ECO stage's marker mending left 258 nets in markers where it
+  found 112. Setup -32.9 ps at SS (`op_data[31]`; the request queue's ready
+  paths -19.4 ps at the ECO stage), hold -2.8 ps at FF on a scan input, and
+  two pins over the slew limit. These failures have no row in
+  `signoff/pending`; the slack row covers setup and, by its key, the hold
+  miss, though its reason speaks of setup.
+- Top (024t): laid out to GDS on 024p's views, its ECO stage at -24.7 ps
+  and hold +9.6 ps with no router marker; its whole sign-off run and flat
+  timing were not run. Its pending rows (slack, port buffers, levels) are
+  those of 022t.
 - Flat timing fails at the slow corner: setup -22.3 ps, `opnd0_ready` into
   partition 0's operand queue output register, and the operand ready inputs
   into every partition; hold passes at both corners.
@@ -124,8 +131,10 @@ Open, each with its row in `signoff/pending`:
   a `signoff --only mutants` run, not in a whole run.
 - The CI gate holds both levels open on their rows: neither level meets
   setup and hold after detailed routing, before the ECO, and the partition's
-  eight-iteration route leaves markers (433, most of them end-of-line
-  keep-outs at the fixed edge pins) that the ECO stage takes up.
+  eight-iteration route leaves 928 markers (most of them end-of-line
+  keep-outs at the fixed edge pins, and 60 shorts on M6) that the ECO stage
+  only partly takes up. The top's rows come from a replay of CI's top at six
+  threads; CI runs eight.
 - The partition has 57,714 logic cells, 18% over the planned 49,000, with
   LANES at 16. LANES = 8 elaborates but does not work.
 - Known weaknesses of the tests: `bist_status_coherent` reads internal
@@ -137,8 +146,12 @@ Open, each with its row in `signoff/pending`:
   sign-off's gate simulation does not run them; no run makes a queued write
   urgent, so the urgent-write block is exercised only by reasoning; the
   probes take a write into an empty queue's bank as BIST's and do not check
-  it. `wb_ready` may stay low for up to seven cycles in a row, which the
-  interface document states. The write readies are not required to rise
+  it. The `+lanes=stretches` run never sees `wb<p>_ready` fall on this
+  RTL, so it checks the rate alone (the random-lane runs check the rule);
+  each sustained run uses one seed; the one-pair allocation at lanes of up
+  to 64 cycles reads 0.95 to 0.96, which by reasoning comes from its seven
+  rotating destination registers coming round while their writes are still
+  pending. The write readies are not required to rise
   in the first 24 cycles after a release, only forbidden to rise unasked.
 - Rebuild: commit `4734b80` built from an empty build folder, the partition
   at eight threads and then the top at six, gave 021p's ECO stage exactly
@@ -152,7 +165,7 @@ Open, each with its row in `signoff/pending`:
 - `flow/route_mend.tcl` is no stage of the flow: it routes again the nets
   that a sign-off routing report names, and ran by hand on run 020p's ECO
   database at commit `84e9e99`. The layouts of runs 021 and 022 do not need it (the
-  ECO stage's marker mending does that work, and sign-off's routing passes).
+  ECO stage's marker mending does that work, and sign-off's routing passes). It was not run on 024p, whose sign-off routing fails.
 
 ## Use
 
