@@ -50,8 +50,8 @@ record (`runs/021-memory-lead-trim-and-marker-mend.rst`).
 | Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL; gate netlists of 022p/022t on the older RTL); the mix with pop rows that read two registers and write one (`workload_pop_rows`, RTL only): 1.0000 with random lane latency; 0.9993 with every register of a warp in one macro pair (`+regs=pair`); 0.9993 with every row reading bank 0 (`+regs=bank`); with every write's row in bank 0 in one macro pair (`+regs=onepair`) 0.9997, 0.9985 and 0.9967 at lane latencies of 1 to 16, 24 and 40 cycles out of order; one-source pops that write nothing through stretches of 1-cycle, 30-cycle and random 1-to-64-cycle lanes out of order (`+lanes=stretches`) 0.9998, 0.9998 and 1.0000; `+regs=onepair` at lanes of up to 64 cycles, run by hand, 0.95 to 0.96 (not met, not in `make bench`) | `make bench` on `8df34f5` | met for the bench's allocations up to 40-cycle lanes; open at 64-cycle lanes with the one-pair allocation |
 | Testbench | all pass | `make bench` passes its 28 runs on the RTL of `8df34f5` (`wb<p>_ready` never low in two cycles in a row with a row presented, checked in every run); the RTL of `8e94ab5` fails 8 of them on that check; sign-off's bench (15 of 15) and gate simulation (24 of 24) pass on 024p; the top's bench and gate simulation were not run on the tree's RTL | `make bench`, 024p | met at the partition; the top not run |
 | Coverage, lines and branches | 90% | partition 99.2% / 99.0%, top 99.6% / 99.6%, by the design's bench alone | 022p, 022t | met |
-| Mutants | 26 of 30, 14 of 20 in control | partition: 28 of 30 (93.3%) and 17 of 20 (85%) with the extra bench, 25 of 30 and 15 of 20 by the design's bench alone; top: 27 of 30 (90%) and 18 of 20 (90%) with the extra bench, 25 of 30 and 18 of 20 by the design's bench alone (`signoff --only lock,design,bench,coverage,mutants` at each level on the bench of commit `602dbbb`; the same counts as 022p and as the top's mutants run on the bench of `8aba679`, whose `hazards` run catches survivor 107; 022t's whole run, before it, 17 of 20) | bench of `602dbbb` | met with the extra bench; open at a release (each level one short of the first bar by the design's bench alone) |
-| Partition cells at synthesis | about 49,000 | 57,714 logic cells | 022p | recorded, over the estimate |
+| Mutants | 26 of 30, 14 of 20 in control | partition on the RTL of `8df34f5` (024p): 96.7% and 90% in control with the extra bench, 86.7% and 80% by the design's bench alone, sign-off mutants passes; earlier, partition: 28 of 30 (93.3%) and 17 of 20 (85%) with the extra bench, 25 of 30 and 15 of 20 by the design's bench alone; top: 27 of 30 (90%) and 18 of 20 (90%) with the extra bench, 25 of 30 and 18 of 20 by the design's bench alone (`signoff --only lock,design,bench,coverage,mutants` at each level on the bench of commit `602dbbb`; the same counts as 022p and as the top's mutants run on the bench of `8aba679`, whose `hazards` run catches survivor 107; 022t's whole run, before it, 17 of 20) | 024p; bench of `602dbbb` | met with the extra bench; open at a release (each level one short of the first bar by the design's bench alone) |
+| Partition cells at synthesis | about 49,000 | 60,021 logic cells | 024p | recorded, over the estimate |
 | SLVT share | at most 35% | 23.8% partition, 16.0% top (final layouts) | 021p, 022t | met |
 | Partition start utilization | 62% | 62.26%, outline 205.632 x 285.120 um; 70.02% final | 022p | met |
 | Row channels | at most 12 um | 8.64 um | 022t | met |
@@ -62,7 +62,7 @@ record (`runs/021-memory-lead-trim-and-marker-mend.rst`).
 | Top timing | 0 ps or better | 024t at its ECO stage (not signed off): setup -24.7 ps at SS, TNS -415 ps, hold +9.6 ps, no router marker. 022t on the older RTL: setup -23.3 ps at SS, hold +7.6 ps at FF | 024t (flow), 022t | open |
 | Flat timing | 0 ps or better | not run on 024p and 024t; 021p/022t on the older RTL: slow setup -22.3 ps, hold +19.5 ps | 021p, 022t | open |
 | Detailed routing | no violation | partition: lvs 90 shorts and 1 open (net837), routing 21 of 24 items fail, drc M4.S.2, M6.S.2 and V5 spacing, all at x 75 to 86 um, y 230 to 285 um (the north end of the west channel); top 024t: the router leaves no marker, sign-off not run | 024p, 024t | open |
-| Partition static IR drop | at most 0.5% | 0.38% VDD, 0.34% VSS at 87.0 mW | 022p | met |
+| Partition static IR drop | at most 0.5% | 0.33% (2.29 mV) at 89.3 mW, sign-off ir passes | 024p | met |
 | Top IR drop, from the bump pads | at most 1.9% | 1.72% VDD, 1.76% VSS, each partition drawing its own run's 87.0 mW | 022t | met |
 | IR drop of both levels at 1.25 times the workload | at most 3% | (0.382% + 1.759%) x 1.25 = 2.68% (`make check-ir-margin`, scaled, not simulated) | 022p, 022t | met |
 | Idle power | at most 15% of the workload | 3.3% (cluster 11.7 mW idle, 355.5 mW in the workload, typical corner) | 021p, 022t | met |
@@ -123,7 +123,8 @@ Open, each with its row in `signoff/pending`:
   partition 0's operand queue output register, and the operand ready inputs
   into every partition; hold passes at both corners.
 - Mutants at a release: by the design's own bench alone the partition
-  catches 25 of 30, one short of the bar, and the top 25 of 30. The
+  catches 26 of 30 and 16 of 20 in control on the tree's RTL (024p), which
+  meets the bar; the top caught 25 of 30, one short, on the older RTL. The
   survivors that change only the bank scheduler's urgent-write block, an
   idle SRAM's pins, or logic that no legal input reaches have no test; the
   verification document gives the reasoning for each, which is not a proof.
