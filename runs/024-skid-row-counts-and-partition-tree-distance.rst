@@ -85,8 +85,11 @@ partitions (``wb1_warp[0]``), which the new skid decodes into
 ``bank_wanted``, and which the placement views time before the
 partition's clock tree and repair. The gate rows hold these figures.
 
-Sign-off of 024p, whole, ``--record``, eight jobs: the items that failed
-(the verdict line is quoted in the README)::
+Sign-off of 024p, whole, ``--record``, eight jobs, 56 minutes::
+
+   SIGNOFF FAIL issue_partition (not signed off): 21 passed; failed: routing, drc, lvs, parasitics, electrical; open: slack; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The items that failed::
 
    FAIL  lvs          5 of 7 items passed
          fail shorts: 90 shorts: net19790 to wb_data[4], net1633 to net36817, ...
