@@ -48,8 +48,8 @@ record (`runs/021-memory-lead-trim-and-marker-mend.rst`).
 | Target | Goal | Measured | Run | State |
 | --- | --- | --- | --- | --- |
 | Rows issued per cycle, slowest partition | at least 0.99 | 0.9995 (`+test=workload`, RTL; gate netlists of 022p/022t on the older RTL); the mix with pop rows that read two registers and write one (`workload_pop_rows`, RTL only): 1.0000 with random lane latency; 0.9993 with every register of a warp in one macro pair (`+regs=pair`); 0.9993 with every row reading bank 0 (`+regs=bank`); with every write's row in bank 0 in one macro pair (`+regs=onepair`) 0.9997, 0.9985 and 0.9967 at lane latencies of 1 to 16, 24 and 40 cycles out of order; one-source pops that write nothing through stretches of 1-cycle, 30-cycle and random 1-to-64-cycle lanes out of order (`+lanes=stretches`) 0.9998, 0.9998 and 1.0000; `+regs=onepair` at lanes of up to 64 cycles, run by hand, 0.95 to 0.96 (not met, not in `make bench`) | `make bench` on `8df34f5` | met for the bench's allocations up to 40-cycle lanes; open at 64-cycle lanes with the one-pair allocation |
-| Testbench | all pass | `make bench` passes its 28 runs on the RTL of `8df34f5` (`wb<p>_ready` never low in two cycles in a row with a row presented, checked in every run); the RTL of `8e94ab5` fails 8 of them on that check; sign-off's bench (15 of 15) and gate simulation (24 of 24) pass on 024p; the top's bench and gate simulation were not run on the tree's RTL | `make bench`, 024p | met at the partition; the top not run |
-| Coverage, lines and branches | 90% | partition 99.2% / 99.0%, top 99.6% / 99.6%, by the design's bench alone | 022p, 022t | met |
+| Testbench | all pass | `make bench` passes its 28 runs on the RTL of `8df34f5` (`wb<p>_ready` never low in two cycles in a row with a row presented, checked in every run), and the RTL of `8e94ab5` fails 8 of them on that check; `make bench-powerup` 1,500 of 1,500 power-up states; sign-off's bench passes at both levels (partition 15 of 15 in 024p's whole run, top 16 of 16 in `signoff --only lock,design,bench,coverage,mutants`), and the partition's gate simulation 24 of 24 (024p); the top's gate simulation was not run on the tree's RTL | `make bench` on `8df34f5`, 024p | met, the top's gate simulation not run |
+| Coverage, lines and branches | 90% | on the tree's RTL, by the design's bench alone: partition 99.2% / 98.6% (024p), top 99.6% / 99.4% (`--only` run) | 024p, `--only` run, 022p | met |
 | Mutants | 26 of 30, 14 of 20 in control | partition on the RTL of `8df34f5` (024p): 96.7% and 90% in control with the extra bench, 86.7% and 80% by the design's bench alone, sign-off mutants passes; earlier, partition: 28 of 30 (93.3%) and 17 of 20 (85%) with the extra bench, 25 of 30 and 15 of 20 by the design's bench alone; top: 27 of 30 (90%) and 18 of 20 (90%) with the extra bench, 25 of 30 and 18 of 20 by the design's bench alone (`signoff --only lock,design,bench,coverage,mutants` at each level on the bench of commit `602dbbb`; the same counts as 022p and as the top's mutants run on the bench of `8aba679`, whose `hazards` run catches survivor 107; 022t's whole run, before it, 17 of 20) | 024p; bench of `602dbbb` | met with the extra bench; open at a release (each level one short of the first bar by the design's bench alone) |
 | Partition cells at synthesis | about 49,000 | 60,021 logic cells | 024p | recorded, over the estimate |
 | SLVT share | at most 35% | 23.8% partition, 16.0% top (final layouts) | 021p, 022t | met |
