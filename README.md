@@ -124,7 +124,9 @@ Open, each with its row in `signoff/pending`:
   into every partition; hold passes at both corners.
 - Mutants at a release: by the design's own bench alone the partition
   catches 26 of 30 and 16 of 20 in control on the tree's RTL (024p), which
-  meets the bar; the top caught 25 of 30, one short, on the older RTL. The
+  meets the bar; the top catches 25 of 30 (83.3%), one short, on the tree's
+  RTL too (`signoff --only lock,design,bench,coverage,mutants`, mutants passes
+  there with the extra bench). The
   survivors that change only the bank scheduler's urgent-write block, an
   idle SRAM's pins, or logic that no legal input reaches have no test; the
   verification document gives the reasoning for each, which is not a proof.
