@@ -17,7 +17,7 @@ Trial  Change against the one before                         Detailed route   Ro
 024a   ``8df34f5``; one delay buffer ahead of the operand      -81.2 ps         not kept
        queue's output gate at the clock tree stage
 024b   that buffer out; ``mreq_ready`` and ``mreq_valid``      -94.3 ps         4,049
-       at the middle of the memory pin span (``8b686e6``)
+       at the middle of the memory pin span (``c6c7e8e``)
 024c   tree skew bound 25 ps instead of 40                     not run          not run
 024d   tree buffer distance 100 um instead of 70               -66.1 ps         928
 =====  ===================================================  ===============  ==========================

@@ -107,7 +107,7 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 022t  a367760       sign-off        -23.3 ps   -343 ps    +7.6 ps   0          0      not kept    86,919
 023p  f96948e       ECO             -64.5 ps   -49144 ps  +4.7 ps   not kept   268    not kept    101,645
 024a  uncommitted   detailed route  -81.2 ps   -24270 ps  -5.6 ps   not kept   lost   not kept    not kept
-024b  8b686e6       detailed route  -94.3 ps   -23299 ps  +7.8 ps   18,856     4,049  not kept    106,205
+024b  c6c7e8e       detailed route  -94.3 ps   -23299 ps  +7.8 ps   18,856     4,049  not kept    106,205
 024d  uncommitted   detailed route  -66.1 ps   -5697 ps   +2.4 ps   15,655     928    not kept    101,980
 024p  a9b0404       sign-off        -32.9 ps   -1714 ps   -2.8 ps   15,655     928    not kept    104,585
 024t  a9b0404       ECO             -24.7 ps   -415 ps    +9.6 ps   not kept   0      not kept    89,423
