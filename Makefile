@@ -55,9 +55,10 @@ routed-all: issue_partition-route angolar_isu-route
 	$(MAKE) equivalence-issue_partition equivalence-angolar_isu
 
 # CI bounds each detailed route to eight of the router's iterations, so that every stage runs in its
-# time and the route ends at the same layout on any machine at CI's eight threads. The partition's
-# own route stops there too, so CI routes it exactly as the full build does. Markers that the bounded
-# route leaves fail the routed gate like negative slack, unless signoff/pending lists them.
+# time and the route ends at the same layout on any machine at CI's eight threads. The full build
+# lets the partition's router run on until it stops gaining, so CI's partition route is shorter than
+# the build's. Markers that the bounded route leaves fail the routed gate like negative slack, unless
+# signoff/pending lists them.
 ci: export ROUTE_END_ITER = 8
 ci: lock check-lanes bench bench-powerup check-routed-bad-input function-issue_partition function-angolar_isu \
   placed-all early-issue_partition early-angolar_isu routed-all check-routed

@@ -47,9 +47,9 @@ set routing_adjustments {M2 0.25 M3 0.2 M4 0.15 M5 0.15 M6 0.15}
 # Bound the router's wall time, so that a route that does not converge ends with its violations listed.
 # At 2,700 s the router was still gaining and asked for 8,755 s more (trial 013e).
 set route_time_limit 9000
-# and by iterations: from the eighth on, the route of run 021's first try swung between 190 and 350
-# violations for 20 minutes, most of them end-of-line keep-outs at the fixed edge pins, before it
-# ended after 31 minutes; 020p's eight-iteration route read -60.9 ps, its full one -61.5 ps. The ECO
-# stage goes on routing from there and mends the markers. CI's route is then the flow's own.
-set route_end_iter 8
-
+# and by the router's own iteration limit. Bounded to eight iterations, the route of the four-row
+# writeback port left 928 violations, 60 of them shorts on M6 at the west channel's north end, which
+# the ECO stage's mending did not take up (run 024p: lvs 90 shorts). Run on, the router stopped by
+# itself after 16 iterations and 40 minutes at eight threads with 362, 269 of them end-of-line
+# keep-outs at the fixed edge pins and 23 shorts on M6 (run 025p). CI keeps its own bound of eight.
+set route_end_iter 64
