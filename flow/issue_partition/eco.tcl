@@ -15,9 +15,10 @@ set eco_max_slew 300
 set eco_hold_margin 15
 
 # Hold mending after the repair: ends under this hold slack at FF, in ps, get a delay cell, in up to
-# this many passes, the slowest cell whose setup room (ps) the end has
+# this many passes, the slowest cell whose setup room (ps) the end has. A third pass mended 6 ends and
+# its new route left 162 router markers where the second had left 50 (run 025p's first ECO try).
 set hold_mend_margin 5
-set hold_mend_passes 3
+set hold_mend_passes 2
 set hold_mend_cells {150 HB1xp67_ASAP7_75t_R 40 BUFx2_ASAP7_75t_R}
 
 # Output port buffers that hold repair sized into delay cells get this buffer back (run 021p:
@@ -25,8 +26,11 @@ set hold_mend_cells {150 HB1xp67_ASAP7_75t_R 40 BUFx2_ASAP7_75t_R}
 set port_buffer_cell BUFx2_ASAP7_75t_R
 set port_delay_cells {HB* DLY*}
 
-# Marker mending after hold mending: passes of new routes for the nets that markers name
-set marker_mend_passes 2
+# Marker mending after hold mending: passes of new routes for the nets that markers name. None on the
+# partition of the four-row writeback port, whose markers lie in the crowded pocket at the west channel's
+# north token queue: new routes from new guides there went from 123 nets in markers to 597 markers
+# (run 025p's first ECO try), and from 112 to 258 nets in run 024p.
+set marker_mend_passes 0
 
 # Fillers and decaps of every threshold voltage, since rows hold all three
 set filler_cells {}
