@@ -111,6 +111,11 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 024d  uncommitted   detailed route  -66.1 ps   -5697 ps   +2.4 ps   15,655     928    not kept    101,980
 024p  a9b0404       sign-off        -32.9 ps   -1714 ps   -2.8 ps   15,655     928    not kept    104,585
 024t  a9b0404       ECO             -24.7 ps   -415 ps    +9.6 ps   not kept   0      not kept    89,423
+025a  uncommitted   detailed route  -77.6 ps   -3640 ps   +2.4 ps   15,655     362    not kept    101,980
+025b  uncommitted   global route    -92.7 ps   -9801 ps   +3.1 ps   20,974     none   not kept    103,593
+025c  uncommitted   global route    -137.1 ps  -50700 ps  -9.4 ps   20,317     none   not kept    not kept
+025p  0cb99b7       sign-off        -22.9 ps   -2146 ps   +0.2 ps   15,655     362    14,089 um2  103,666
+025t  0cb99b7       ECO             -34.6 ps   -440 ps    -2.3 ps   not kept   0      not kept    89,907
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
@@ -156,3 +161,6 @@ Records
 - ``020-pair-rows-from-registers-and-routes-first.rst``
 - ``021-memory-lead-trim-and-marker-mend.rst``
 - ``022-partition-clock-leaf-trim.rst``
+- ``023-four-row-writeback-skid.rst``
+- ``024-skid-row-counts-and-partition-tree-distance.rst``
+- ``025-router-run-on-and-no-marker-mending.rst``

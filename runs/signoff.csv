@@ -24,15 +24,15 @@ issue_partition,bench_issue_rows_per_cycle,0.9995
 issue_partition,bench_pop_rows_per_cycle,0.3333
 issue_partition,bench_workload_end_ns,2311.9
 issue_partition,bench_workload_start_ns,491.9
-issue_partition,cell_area_um2,14165.2
+issue_partition,cell_area_um2,14088.8
 issue_partition,core_area_um2,58629.8
 issue_partition,die_area_um2,58629.8
 issue_partition,excepted_endpoints,32
 issue_partition,exceptions,4
-issue_partition,hold_slack_ns,-0.002847
+issue_partition,hold_slack_ns,0.000194
 issue_partition,period_ns,0.909
-issue_partition,power_mw,89.267
-issue_partition,setup_slack_ns,-0.032863
+issue_partition,power_mw,89.1906
+issue_partition,setup_slack_ns,-0.02286
 issue_partition,synth_cells,60021
 issue_partition,timed_endpoints,102402
-issue_partition,wire_length_um,1.82337e+06
+issue_partition,wire_length_um,1.8244e+06
