@@ -129,13 +129,37 @@ into the ``opnd0_data[1421]`` port, whose arc in the partition's slow view
 is 1,018.6 ps. Its hold mending found 67 ends under 5 ps at FF and could
 put a delay cell on one only.
 
-Its whole sign-off run, ``--record`` with fourteen jobs, was started after 025p's ended; its result is not in this record.
+Sign-off of 025t, whole, ``--record``, fourteen jobs, 94 minutes::
+
+   SIGNOFF FAIL angolar_isu (not signed off): 25 passed; failed: drc; open: slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+   OPEN  slack        38 of 42 items passed
+         fail setup/func/SS: -0.022703 ns (at least 0), opnd1_ready to u_partition1/opnd_ready; 33 of 39430 endpoints miss, by 0.2343 ns in all
+         fail min_period/func/SS: -0.014214 ns (at least 0), u_partition0/clk; 6 of 6 endpoints miss, by 0.08528 ns in all
+         fail hold/func/FF: -0.002891 ns (at least 0), wb4_data[336] to u_partition4/wb_data[336]; 32 of 39534 endpoints miss, by 0.03577 ns in all
+   OPEN  electrical   10 of 13 items passed
+         fail slew/func/SS: 6 pins over; worst u_partition1/wb_data[335] 0.1622 ns (at most 0.16), u_partition0/wb_data[335] 0.1622 ns (at most 0.16)
+         fail port_buffers: 12774 ports meet logic with no buffer or pad between
+   FAIL  drc          3 of 4 items passed
+         fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (435.47, 572.70) in angolar_isu, (435.43, 572.70) in angolar_isu
+   OPEN  levels       0 of 1 items passed
+         fail issue_partition: build/signoff-runs/issue_partition/report.json says FAIL
+
+The drc spot lies inside partition 3 (placed FN at 307.584, 302.4 um), at
+its local (77.7, 270.3) um, the pocket of the north token queue; the
+partition's own deck, which ran on 122 of 609 windows, did not draw it.
+Passed among the rest: lvs, routing, parasitics, grid, the drop (1.81%,
+12.6 mV), power (576.7 mW), bench (16 of 16), gate simulation (24 of 24),
+coverage (99.6% and 99.4% by the design's bench alone) and mutants (83.3%
+by the design's bench alone). ``make check-ir-margin``: (0.327% + 1.806%)
+x 1.25 = 2.67%, within 3%.
 
 Against the bar
 ---------------
 
 The bar was no figure worse than 022p / 022t. 025p's setup (-22.9 ps) is
 worse than 022p's (-20.5 ps), and lvs (31 shorts), routing, drc and slew
-(3 pins) fail where 022p passed; hold passes. The top's ECO stage reads
--34.6 ps and hold -2.3 ps, against 022t's -21.8 ps and +6.3 ps, and flat
+(3 pins) fail where 022p passed; hold passes. The top's sign-off reads setup
+-22.7 ps (022t -23.3 ps), hold -2.9 ps (+7.6 ps), clock pins 14.2 ps over
+the views' minimum period (met in 022t) and drc fails (passed), and flat
 timing -45.7 ps against -22.3 ps. The bar is not met.

@@ -115,7 +115,7 @@ Run   Commit        Stage           WNS        TNS        Hold      Overflow   D
 025b  uncommitted   global route    -92.7 ps   -9801 ps   +3.1 ps   20,974     none   not kept    103,593
 025c  uncommitted   global route    -137.1 ps  -50700 ps  -9.4 ps   20,317     none   not kept    not kept
 025p  0cb99b7       sign-off        -22.9 ps   -2146 ps   +0.2 ps   15,655     362    14,089 um2  103,666
-025t  0cb99b7       ECO             -34.6 ps   -440 ps    -2.3 ps   not kept   0      not kept    89,907
+025t  0cb99b7       sign-off        -22.7 ps   -234 ps    -2.9 ps   not kept   0      11,014 um2  89,907
 ===== ============= =============== ========== ========== ========= ========== ====== =========== ========
 
 Runs 004, 010, 011, 012, 013, 014 and 015 have two rows, the partition (p) and the top (t), and runs 016q and 017p have the top in 016qt and 017pt; the top's area
